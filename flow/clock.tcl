@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan.tcl
+source flow/clock_report.tcl
 open_stage 3_place.odb
 
 set block [ord::get_db_block]
@@ -35,6 +37,8 @@ set pin_box [$clock_port getBBox]
 set trunk_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 lassign [dict get $regions column] column_x0 column_y0 column_x1 column_y1
 set field_east [ord::dbu_to_microns $column_x0]
+lassign [dict get $regions C1] field_x0
+set channel_x [expr {([ord::dbu_to_microns $field_x0] + $field_east) / 2}]
 
 set loads [$root_net getITerms]
 
@@ -52,12 +56,12 @@ foreach level $levels {
 set branch_nets {}
 foreach level $levels {
   set y [dict get $level_y $level]
-  set level_buffer [new_buffer clock_level_$level sg13g2_buf_8 $trunk_x $y]
+  set level_buffer [new_buffer clock_level_$level sg13g2_buf_16 $trunk_x $y]
   set level_net [new_clock_net clock_level_$level]
   [$level_buffer findITerm A] connect $trunk_net
   [$level_buffer findITerm X] connect $level_net
 
-  foreach side {west column} x [list [expr {$field_east - 20}] [expr {$trunk_x + 10}]] {
+  foreach side {west column} x [list $channel_x [expr {$trunk_x + 10}]] {
     if {$level eq "band" && $side eq "column"} {
       continue
     }
@@ -89,7 +93,7 @@ foreach iterm $loads {
   if {[[$inst getMaster] isBlock]} {
     set channel [level_of $y {C3 C2 C1} $level_y]
     set column [expr {$x < [ord::dbu_to_microns [lindex [dict get $regions spine] 0]] ? "west" : "east"}]
-    dict lappend macro_groups $channel $column $iterm
+    dict lappend macro_groups ${channel}_$column $iterm
     continue
   }
   lassign [dict get $regions band] band_x0 band_y0 band_x1 band_y1
@@ -101,20 +105,19 @@ foreach iterm $loads {
     move_load $iterm [dict get $branch_nets [level_of $y $levels $level_y] west]
   }
 }
-dict for {channel columns} $macro_groups {
-  dict for {column iterms} $columns {
-    set x 0.0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $iterms]}]
-    }
-    set macro_buffer [new_buffer clock_macro_${channel}_$column sg13g2_buf_4 $x [dict get $level_y $channel]]
-    set macro_net [new_clock_net clock_macro_${channel}_$column]
-    [$macro_buffer findITerm A] connect [[[$block findInst clock_level_$channel] findITerm X] getNet]
-    [$macro_buffer findITerm X] connect $macro_net
-    foreach iterm $iterms {
-      move_load $iterm $macro_net
-    }
+dict for {group iterms} $macro_groups {
+  set channel [lindex [split $group _] 0]
+  set x 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $iterms]}]
+  }
+  set macro_buffer [new_buffer clock_macro_$group sg13g2_buf_4 $x [dict get $level_y $channel]]
+  set macro_net [new_clock_net clock_macro_$group]
+  [$macro_buffer findITerm A] connect [[[$block findInst clock_level_$channel] findITerm X] getNet]
+  [$macro_buffer findITerm X] connect $macro_net
+  foreach iterm $iterms {
+    move_load $iterm $macro_net
   }
 }
 
@@ -141,25 +144,193 @@ detailed_placement
 
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -balance_levels
 repair_clock_nets
 detailed_placement
 global_connect
+write_db $results/4_0_tree.odb
 
-# port budgets follow the built tree
+
+# latency balance in rounds, since a delay stage is only estimated: the gate-free subtrees of each branch to its gated
+# registers, each clock gate's registers and every branch to the latest branch of the first round, then the macros to a lead of 0.3 ns, which the read paths take as margin
+proc delay_ahead {inst count {pin A}} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set name clock_delay_[incr ::delay_count]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set input [$inst findITerm $pin]
+    set upstream [$input getNet]
+    set net [new_clock_net $name]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $net
+  }
+}
+
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late ne "" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+      dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $late
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [lindex [statistics $values] 1]
+}
+
+# a clock buffer's sink arrivals, and whether no clock gate lies below it; the topmost gate-free buffers are collected
+proc clock_subtree {inst arrivals} {
+  set values {}
+  set gated {}
+  set free_tops {}
+  # the tree builder's dummy loads have no output net
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    return [list {} {} {}]
+  }
+  foreach load [$net getITerms] {
+    set child [$load getInst]
+    set master [[$child getMaster] getName]
+    if {$child eq $inst} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lassign [clock_subtree $child $arrivals] child_values child_gated child_tops
+      if {![llength $child_values]} {
+        continue
+      }
+      if {[llength $child_gated]} {
+        lappend gated {*}$child_gated
+        lappend free_tops {*}$child_tops
+      } else {
+        lappend free_tops [list $child [mean $child_values]]
+      }
+      lappend values {*}$child_values
+    } elseif {[string match *gcp* $master]} {
+      set gated_tree [lindex [clock_subtree_gate $child $arrivals] 0]
+      if {[llength $gated_tree]} {
+        lappend ::gate_means [list $child [mean $gated_tree]]
+      }
+      lappend gated {*}$gated_tree
+      lappend values {*}$gated_tree
+    } elseif {[dict exists $arrivals [$child getName]]} {
+      lappend values [dict get $arrivals [$child getName]]
+    }
+  }
+  if {![llength $gated]} {
+    return [list $values {} {}]
+  }
+  return [list $values $gated $free_tops]
+}
+
+proc clock_subtree_gate {gate arrivals} {
+  set values {}
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return [list {}]
+  }
+  foreach load [$net getITerms] {
+    set child [$load getInst]
+    if {$child eq $gate} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[$child getMaster] getName]]} {
+      lappend values {*}[lindex [clock_subtree $child $arrivals] 0]
+    } elseif {[dict exists $arrivals [$child getName]]} {
+      lappend values [dict get $arrivals [$child getName]]
+    }
+  }
+  return [list $values]
+}
+
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-estimate_parasitics -placement
-report_clock_skew > $reports/clock_skew.txt
-report_macro_clocks $reports/clock_macros.txt
+set stage_delay 0.10
+set macro_lead 0.30
+set ::delay_count 0
+set branches [lsort [lmap inst [$block getInsts] {expr {[string match clock_branch_* [$inst getName]] ? $inst : [continue]}}]]
+set macro_buffers [lmap inst [$block getInsts] {expr {[string match clock_macro_* [$inst getName]] ? $inst : [continue]}}]
+set share 0.4
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals]
+  set added 0
 
-# setup repair with the late change's margin, hold at both corners
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+  set means {}
+  set ::gate_means {}
+  foreach branch $branches {
+    lassign [clock_subtree $branch $arrivals] values gated free_tops
+    dict set means $branch [mean $values]
+    if {![llength $gated]} {
+      continue
+    }
+    set gated_mean [mean $gated]
+    if {$round > 0} {
+      set gated_mean $target
+    }
+    foreach top $free_tops {
+      lassign $top inst free_mean
+      set count [expr {int($share * ($gated_mean - $free_mean) / $stage_delay)}]
+      if {$count >= 1} {
+        delay_ahead $inst $count
+        incr added $count
+      }
+    }
+  }
+
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  foreach gate_mean $::gate_means {
+    lassign $gate_mean gate gated_mean
+    set count [expr {int($share * ($target - $gated_mean) / $stage_delay)}]
+    if {$count >= 1} {
+      delay_ahead $gate $count CLK
+      incr added $count
+    }
+  }
+  dict for {branch branch_mean} $means {
+    set count [expr {int($share * ($target - $branch_mean) / $stage_delay)}]
+    if {$count >= 1} {
+      delay_ahead $branch $count
+      incr added $count
+    }
+  }
+
+  foreach macro_buffer $macro_buffers {
+    set values [lindex [clock_subtree $macro_buffer $arrivals] 0]
+    set count [expr {int($share * ($target - $macro_lead - [tcl::mathfunc::max {*}$values]) / $stage_delay)}]
+    if {$count >= 1} {
+      delay_ahead $macro_buffer $count
+      incr added $count
+    }
+  }
+  set share 0.7
+  utl::info FLW 301 [format "balance round %d: target %.3f ns, %d delay buffers" $round $target $added]
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
 detailed_placement
 global_connect
-check_placement -verbose
+save_stage 4_1_cts.odb
 
 estimate_parasitics -placement
-report_place_timing $reports/timing_cts.txt
-save_stage 4_cts.odb
+report_clock_tree $reports/clock_tree.txt
+report_clock_branches $reports/clock_branches.txt clock_*
+report_macro_clocks $reports/clock_macros.txt
+

@@ -38,12 +38,14 @@ define run_openroad
 	  { tail -40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route finish ci-place check-place check-floorplan picture congestion eco
+.PHONY: synth floorplan place clock-tree cts global-route handoff route finish ci-place check-place check-floorplan picture congestion eco
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+clock-tree: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 
@@ -62,10 +64,16 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call content_stamp,3_3
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call content_stamp,3_place,flow/detail_place.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,3_place,flow/detail_place.tcl)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content_stamp,4_cts,flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_SDC))
-	$(call run_openroad,4_cts,flow/clock.tcl)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content_stamp,4_1_cts,flow/clock.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(FLOW_SDC))
+	$(call run_openroad,4_1_cts,flow/clock.tcl)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call content_stamp,5_route,flow/route.tcl $(FLOW_SCRIPTS))
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(call content_stamp,4_cts,flow/clock_repair.tcl $(FLOW_SCRIPTS) $(FLOW_SDC))
+	$(call run_openroad,4_cts,flow/clock_repair.tcl)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content_stamp,5_1_grt,flow/global_route.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,5_1_grt,flow/global_route.tcl)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content_stamp,5_route,flow/route.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,5_route,flow/route.tcl)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call content_stamp,6_final,flow/finish.tcl $(FLOW_SCRIPTS))
@@ -145,3 +153,15 @@ eco:
 	  openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/eco_$(ECO_ROUND).log 2>&1 || \
 	  { tail -40 $(LOGS)/eco_$(ECO_ROUND).log; exit 1; }
 	@cat $(REPORTS)/eco_$(ECO_ROUND).txt
+
+# hand-off views of the routed block: GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	@for corner in slow fast; do \
+	  echo "handoff: $$corner"; \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl \
+	    > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(RESULTS)/6_final.gds $(HANDOFF)/nandina_slic.gds
+	@ls $(HANDOFF)

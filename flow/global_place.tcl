@@ -42,7 +42,7 @@ proc split_ties {master port} {
       }
       set name "[$tie getName]_split_$first"
       set copy [odb::dbInst_create $block [$tie getMaster] $name]
-      set copy_net [odb::dbNet_create $block $name]
+      set copy_net [odb::dbNet_create $block ${name}_out]
       [$copy findITerm $port] connect $copy_net
       foreach item $group {
         set load [lindex $item 2]

@@ -19,7 +19,8 @@ read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 # every stage
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 set signal_layers Metal2-Metal5
-set clock_layers Metal3-Metal5
+# clock nets stay on Metal4 and Metal5, whose resistance is a quarter of the lower layers'
+set clock_layers Metal4-Metal5
 
 # placement
 set place_density 0.60
@@ -28,7 +29,8 @@ set place_density 0.60
 # leaves of eight sinks at most, the fanout limit of the kit's Liberty, clock nets included
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# repeaters every 300 um, since a clock wire on Metal4 of that length adds about 20 ps
+set cts_buffer_distance 300
 # the base repairs setup with the 0.26 ns between the base and late-change periods
 set setup_margin 0.26
 set hold_margin 0.03
@@ -47,6 +49,7 @@ proc open_stage {database} {
 
 proc stage_parasitics {} {
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer Metal4
   set_dont_use $::dont_use
 }
 

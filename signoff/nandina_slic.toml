@@ -24,5 +24,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds scan_en low"
 
+[[allow]]
+what = "unread_input"
+names = ["sym_data[26]", "sym_data[27]", "sym_data[28]", "sym_data[29]", "sym_data[30]", "sym_data[31]", "tap_data[31]"]
+reason = "reserved bits of the symbol and tap beats, written as 0 by the sender and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, which htrans[1] alone tells from IDLE and BUSY; the slave treats both the same"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.ack", "u_cdc.event_request", "u_cdc.event_ack"]
+reason = "four-phase handshakes of the configuration transfer and the status events, each level held until the other side's acknowledge returns through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.transfer"]
+to = ["cfg_out"]
+reason = "the transfer set is held from the fabric request until the acknowledge returns, and the core captures it through a clock gate enabled by the synchronized request"
+
 [power]
 workload = "test=workload"
