@@ -19,6 +19,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
 
 include flow/flow.mk
+include flow/gate.mk
 
 ci: model-check
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
@@ -27,6 +28,7 @@ ci: model-check
 	@echo "ci: 4 passed, 0 failed"
 
 signoff: finish
+	$(MAKE) scan-shift four-state
 	signoff run $(CONFIG) -j $(THREADS)
 
 clean:
