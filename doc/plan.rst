@@ -440,9 +440,11 @@ Pins are placed by edge as given in "Nandina-SLIC interface", section "Timing at
 Clock tree
 ----------
 
-The core tree starts at the ``core_clk`` pin in the north and runs a trunk down the logic column, with a branch west into each channel and one into the south band. Leaves drive at most eight sinks, the fanout limit of the kit's Liberty. The clock gates are nodes of the tree, placed at the head of the registers they gate.
+The core tree starts at the ``core_clk`` pin in the north. A root buffer beside the pin drives a trunk down the logic column, which feeds a level buffer at the height of each channel and one at the south band. Each level buffer drives a branch buffer beside the trunk for the column rows at its height and one at the middle of its channel for the channel's cells, and one buffer for each pair of macros that face the channel. The band has a channel branch only. The tree builder grows the tree below each branch and below each clock gate, with leaves of at most eight sinks (the fanout limit of the kit's Liberty) and repeaters every 300 um. Clock wires run on Metal4 and Metal5, whose resistance is less than half that of Metal3, and are estimated on Metal4.
 
-The clock pin of each macro must not arrive later than its capture flops. A macro clock that leads adds its lead to the margin of the read path, and hold stays safe while the lead is well below the macro's clock-to-output of 2.35 ns at the fast corner. The macros therefore hang on their channel's branch ahead of the leaf buffers of their capture flops.
+The subtrees that the tree builder grows differ in depth. The branches differ by up to 0.9 ns, and within a branch the registers behind clock gates arrive up to 0.5 ns after the ungated ones. The clock-tree script therefore balances the tree with delay buffers in two steps. Inside each branch, delay goes ahead of the topmost gate-free buffers and ahead of the clock gates whose registers are early, up to the latest group of that branch. Then delay goes ahead of each early branch, up to the latest branch. Each step runs in rounds, because the delay of one stage is only an estimate (0.1 ns), and the registers are timed again after each round.
+
+The clock pin of each macro must not arrive later than its capture flops. A macro clock that leads adds its lead to the margin of the read path, and hold stays safe while the lead is well below the macro's clock-to-output of 2.35 ns at the fast corner. The macro buffers are therefore balanced to a lead of 0.3 ns on the mean arrival at the registers.
 
 The fabric tree starts at the ``fab_clk`` pin in the south and stays local to the south band, where the register file and the fabric side of the crossing lie. The port registers of each interface sit near their pins on short branches, because the port budgets are counted from the clock's arrival at them.
 

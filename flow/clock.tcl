@@ -151,8 +151,8 @@ global_connect
 write_db $results/4_0_tree.odb
 
 
-# latency balance in rounds, since a delay stage is only estimated: the gate-free subtrees of each branch to its gated
-# registers, each clock gate's registers and every branch to the latest branch of the first round, then the macros to a lead of 0.3 ns, which the read paths take as margin
+# latency balance by delay buffers, in rounds because a delay stage is only estimated, first inside each branch and
+# then between branches; the macros keep a lead of 0.3 ns, which the read paths take as margin
 proc delay_ahead {inst count {pin A}} {
   set block [ord::get_db_block]
   lassign [$inst getLocation] x y
@@ -258,68 +258,77 @@ proc clock_subtree_gate {gate arrivals} {
 
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-set stage_delay 0.10
+set ::stage_delay 0.10
 set macro_lead 0.30
 set ::delay_count 0
 set branches [lsort [lmap inst [$block getInsts] {expr {[string match clock_branch_* [$inst getName]] ? $inst : [continue]}}]]
 set macro_buffers [lmap inst [$block getInsts] {expr {[string match clock_macro_* [$inst getName]] ? $inst : [continue]}}]
-set share 0.4
-for {set round 0} {$round < 8} {incr round} {
+proc delay_count {deficit share} {
+  return [expr {int($share * $deficit / $::stage_delay)}]
+}
+
+# inside each branch, the gate-free subtrees and the clock gates up to the branch's latest group
+set local_targets {}
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set arrivals [sink_arrivals]
+  set share [expr {$round ? 0.7 : 0.4}]
   set added 0
-
-  set means {}
-  set ::gate_means {}
   foreach branch $branches {
+    set ::gate_means {}
     lassign [clock_subtree $branch $arrivals] values gated free_tops
-    dict set means $branch [mean $values]
-    if {![llength $gated]} {
+    set groups [concat $free_tops [lmap gate $::gate_means {list {*}$gate CLK}]]
+    if {![llength $gated] || [llength $groups] < 2} {
       continue
     }
-    set gated_mean [mean $gated]
-    if {$round > 0} {
-      set gated_mean $target
+    if {$round == 0} {
+      dict set local_targets $branch [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
     }
-    foreach top $free_tops {
-      lassign $top inst free_mean
-      set count [expr {int($share * ($gated_mean - $free_mean) / $stage_delay)}]
+    foreach group $groups {
+      lassign $group inst group_mean pin
+      set count [delay_count [expr {[dict get $local_targets $branch] - $group_mean}] $share]
       if {$count >= 1} {
-        delay_ahead $inst $count
+        delay_ahead $inst $count {*}$pin
         incr added $count
       }
     }
   }
+  utl::info FLW 301 [format "balance inside branches, round %d: %d delay buffers" $round $added]
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
 
+# every branch up to the latest, then the macros up to their lead
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals]
+  set share [expr {$round ? 0.7 : 0.4}]
+  set added 0
+  set means {}
+  foreach branch $branches {
+    dict set means $branch [mean [lindex [clock_subtree $branch $arrivals] 0]]
+  }
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
   }
-  foreach gate_mean $::gate_means {
-    lassign $gate_mean gate gated_mean
-    set count [expr {int($share * ($target - $gated_mean) / $stage_delay)}]
-    if {$count >= 1} {
-      delay_ahead $gate $count CLK
-      incr added $count
-    }
-  }
   dict for {branch branch_mean} $means {
-    set count [expr {int($share * ($target - $branch_mean) / $stage_delay)}]
+    set count [delay_count [expr {$target - $branch_mean}] $share]
     if {$count >= 1} {
       delay_ahead $branch $count
       incr added $count
     }
   }
-
   foreach macro_buffer $macro_buffers {
     set values [lindex [clock_subtree $macro_buffer $arrivals] 0]
-    set count [expr {int($share * ($target - $macro_lead - [tcl::mathfunc::max {*}$values]) / $stage_delay)}]
+    set count [delay_count [expr {$target - $macro_lead - [tcl::mathfunc::max {*}$values]}] $share]
     if {$count >= 1} {
       delay_ahead $macro_buffer $count
       incr added $count
     }
   }
-  set share 0.7
-  utl::info FLW 301 [format "balance round %d: target %.3f ns, %d delay buffers" $round $target $added]
+  utl::info FLW 302 [format "balance of branches, round %d: target %.3f ns, %d delay buffers" $round $target $added]
   if {!$added} {
     break
   }

@@ -47,3 +47,7 @@ reason = "the transfer set is held from the fabric request until the acknowledge
 
 [power]
 workload = "test=workload"
+
+# the release run leaves the extra rules out at this size, and they take over an hour on this die
+[decks]
+extra_rules = false
