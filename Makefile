@@ -22,7 +22,7 @@ include flow/flow.mk
 include flow/gate.mk
 
 ci: model-check
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
 	@echo "ci: 4 passed, 0 failed"

@@ -341,7 +341,7 @@ The outline is a 3:2 rectangle, W wide and H high, fixed at RTL freeze and share
 
     A_std = 0.54 ((1.5 H - 2 m) (H - 2 m) - A_mac - (H/5 - m)^2)
 
-with m the core margin (17.5 um, the kit flow's default) and A_mac = 12 x 784.48 x 191.34 um = 1.801 mm2 for the macros. H follows from A_std, the standard-cell area that the first synthesis reports.
+with m the core margin (17.76 um east and west, 18.90 um north and south, whole sites and rows) and A_mac = 12 x 784.48 x 191.34 um = 1.801 mm2 for the macros. H follows from A_std, the standard-cell area that the first synthesis reports, and the floorplan script finds it by bisection.
 
 The estimate by units is A_std = A_0 + ``WINDOW_CHIPS`` x A_s. A slice takes A_s = 0.031 mm2, of which 288 tap-bank flops of 63.5 um2 take 0.018 mm2, and the rest of the block takes A_0 = 0.24 mm2. At ``WINDOW_CHIPS`` = 20 the block thus has 0.74 mm2 with two tap banks and 0.86 mm2 with the third bank, about 8,400 scan flops in all.
 
@@ -369,6 +369,11 @@ The estimate by units is A_std = A_0 + ``WINDOW_CHIPS`` x A_s. A slice takes A_s
      - 320 um
      - 47%
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 1e3cfff, the last change to any RTL file, at ``WINDOW_CHIPS`` = 16. Its synthesis has 35,694 cells without buffers (the sign-off counts 35,676 logic cells and 35,792 in all). The scan-inserted netlist with its ties covers A_std = 871,790 um2 at the start of global placement, so the outline is fixed at W x H = 2344.7 x 1563.1 um (3:2), with a keep-out square of 312.6 um, and the floorplan check measures 54.1% starting utilization. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and changes the outline only through a new freeze.
+
 The first synthesis (runs/) replaces this estimate. At ``WINDOW_CHIPS`` = 20 it counted 40,820 cells, about 1,290 for each slice, so the window is set to 16, the accepted value nearest the planned 31,000 cells. At 16 the block has 35,694 cells without buffers and 0.872 mm2 of scan-inserted standard cells, which is 15% above the planned count and is stated rather than trimmed. The floorplan script solves the equation above for H with m = 17.76 um in x and 18.90 um in y (whole sites and rows), which gives an outline of 2344.7 x 1563.1 um, a keep-out of 312.6 um and a starting utilization of 54.1% (runs/, placement record). The model keeps the bit-true regeneration error at or below -32.1 dB at this window ("Nandina-SLIC word lengths", section "Regeneration error").
 
 Macro field and channels
@@ -395,7 +400,7 @@ Macro field and channels
 
 The twelve macros form a field of six rows in two columns in the west of the core. The pins of a macro lie on its south edge in R0, so R0 and MX are the only orientations, and every pin edge faces one of three channels. C3 is served by the four symbol-buffer macros, and C1 and C2 by four chip-buffer macros each. Each channel takes four chip-buffer macros whose capture registers the first level of the read select combines, so that only 64 read bits per channel run east. The floorplan script reads these pairs from the synthesized select tree rather than assuming them. Synthesis pairs macro m with macro m+4, so macros 0, 1, 4 and 5 face C2 and macros 2, 3, 6 and 7 face C1. Grouping by address bit 11 instead put 256 read bits across the macro rows, and the trial global route overflowed in about 16,000 cells of its grid, against 7 with the pairs of the select tree (runs/, placement record). Rows whose pin edges face away from each other stand back to back without a channel.
 
-The SRAMs block Metal1 to Metal4, and Metal5 runs east to west, so no wire crosses a macro row from north to south. A strip along the west edge of the core and a spine between the two macro columns carry the vertical wiring between the channels and the south band, which is about 150 nets (the 64-bit write bus with its address and enables, and the read addresses and controls of both buffers). On Metal2 and Metal4 at a pitch of 0.48 um, with half the tracks usable, these need 150 x 0.48 / (2 x 0.5) = 72 um in all, which is split as a strip of 30 um and a spine of 45 um. The field is then w_f = 2 x 784.48 + 75 = 1644 um wide.
+The SRAMs block Metal1 to Metal4, and Metal5 runs east to west, so no wire crosses a macro row from north to south. A strip along the west edge of the core and a spine between the two macro columns carry the vertical wiring between the channels and the south band, which is about 150 nets (the 64-bit write bus with its address and enables, and the read addresses and controls of both buffers). On Metal2 and Metal4 at a pitch of 0.48 um, with half the tracks usable, these need 150 x 0.48 / (2 x 0.5) = 72 um in all. The routed block needs more, because the capture enables, selects and scan paths of the chip buffer also run between C1 and C2. With a spine of 45 um the global route overflowed there and sent such nets round the whole field, one of them with 1.5 pF (runs/, clock tree and routing record). The strip is therefore 30 um and the spine 90 um wide, and the field is w_f = 2 x 784.48 + 120 = 1689 um wide.
 
 Each pin edge keeps a halo of 40 um, the kit flow's macro halo, so a channel is at least 80 um high. Its height is also set so that its cells start at 60% density, h_ch = max(80 um, A_ch / (0.6 w_f)).
 
@@ -412,19 +417,19 @@ The logic column lies east of the field over the full core height. From north to
      - cells
      - starting density
    * - logic column
-     - 651 x 1518 um less the keep-out, 0.90 mm2
+     - 606 x 1518 um less the keep-out, 0.82 mm2
      - 0.50 mm2
-     - 55%
+     - 61%
    * - south band
-     - 1644 x 66 um
+     - 1689 x 66 um
      - 0.06 mm2
      - 55%
    * - channels C1, C2 and C3
-     - 1644 x 101 um each
+     - 1689 x 101 um each
      - 0.30 mm2 together
      - 60%
    * - west strip and spine
-     - 30 um and 45 um wide
+     - 30 um and 90 um wide
      - buffers only
      -
 

@@ -150,6 +150,61 @@ detailed_placement
 global_connect
 write_db $results/4_0_tree.odb
 
+# the tree builder leaves up to 32 loads on the roots of its register trees, over the kit's fanout limit of 8,
+# so such loads are split by place into groups of 8, each behind a buffer of its own
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+      if {$driver eq "NULL" && [llength [$net getBTerms]] == 0 || [llength $loads] <= $limit} {
+        continue
+      }
+      set keyed [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+      }]
+      set keyed [lsort -integer -index 1 $keyed]
+      set groups [expr {int(ceil([llength $keyed] / double($limit)))}]
+      set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+      for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+        set group [lrange $keyed $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach item $group {
+          set x [expr {$x + [lindex $item 1] / [llength $group]}]
+          set y [expr {$y + [lindex $item 2] / [llength $group]}]
+        }
+        set name clock_split_[incr added]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set split_net [odb::dbNet_create $block ${name}_out]
+        $split_net setSigType CLOCK
+        [$buffer findITerm X] connect $split_net
+        foreach item $group {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $split_net
+        }
+        [$buffer findITerm A] connect $net
+      }
+      set again 1
+    }
+  }
+  utl::info FLW 303 "$added buffers split clock nets over $limit loads"
+}
+split_clock_fanout $cts_cluster_size
+detailed_placement
+
 
 # latency balance by delay buffers, in rounds because a delay stage is only estimated, first inside each branch and
 # then between branches; the macros keep a lead of 0.3 ns, which the read paths take as margin

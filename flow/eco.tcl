@@ -71,7 +71,7 @@ foreach inst $touched {
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5
+detailed_route
 
 # round record
 estimate_parasitics -placement

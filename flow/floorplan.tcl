@@ -60,9 +60,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # macro field
-# the strip and spine carry the 150 or so upright nets between the channels and the band on Metal2 and Metal4
+# the strip and spine carry the upright nets between the channels and the band on Metal2 and Metal4
+# at 45 um the spine overflowed, and the global router sent nets between C1 and C2 round the whole field (1.5 pF)
 set strip_width 30.24
-set spine_width 45.12
+set spine_width 90.24
 set field_width [expr {$strip_width + 2 * $macro_width + $spine_width}]
 
 # a channel holds two 40 um pin halos, or its cells at 60% if they need more
@@ -141,9 +142,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# rows, with one row of halo round the macros to keep their pins reachable, end at the keep-out
+# rows, with one row of halo above and below the macros to keep their pins reachable, end at the keep-out
 # the rows keep one row clear below it too, since the rail on its edge can reach no strap
-cut_rows -halo_width_x $site_width -halo_width_y $row_height
+# beside a macro the halo is 3.84 um, since the wells of the cells must stay 3.2 um from its buried layer (NBL.c)
+set side_halo 3.84
+cut_rows -halo_width_x $side_halo -halo_width_y $row_height
 set keepout_dbu [lmap value [list [lindex $keepout 0] [expr {[lindex $keepout 1] - $row_height}] {*}[lrange $keepout 2 3]] {ord::microns_to_dbu $value}]
 foreach row [$block getRows] {
   set box [$row getBBox]

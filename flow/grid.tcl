@@ -25,3 +25,49 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# straps end short of the keep-out by the spacing rule, which leaves their ends off the 5 nm drawing grid
+proc snap_down {value} {
+  return [expr {$value - ($value % 5)}]
+}
+proc snap_up {value} {
+  return [expr {$value % 5 ? $value + 5 - ($value % 5) : $value}]
+}
+proc snapped {box} {
+  return [list [snap_up [$box xMin]] [snap_up [$box yMin]] [snap_down [$box xMax]] [snap_down [$box yMax]]]
+}
+proc on_grid {box} {
+  return [expr {[snapped $box] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+}
+set moved 0
+foreach net_name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [on_grid $box]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] {*}[snapped $box] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr moved
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength [lmap box $boxes {expr {[on_grid $box] ? [continue] : $box}}]] == 0} {
+        continue
+      }
+      set shapes [lmap box $boxes {list [$box getTechLayer] {*}[snapped $box]}]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus $status
+      foreach shape $shapes {
+        odb::dbBox_create $bpin {*}$shape
+        incr moved
+      }
+    }
+  }
+}
+utl::info FLW 201 "$moved supply shapes moved onto the 5 nm grid"
