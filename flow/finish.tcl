@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-open_stage 5_route.odb
+open_stage 5_3_close.odb
 
 estimate_parasitics -placement
 report_place_timing $reports/timing_final.txt

@@ -38,7 +38,7 @@ define run_openroad
 	  { tail -40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place clock-tree cts global-route handoff route finish ci-place check-place check-floorplan picture congestion eco
+.PHONY: synth floorplan place clock-tree cts global-route handoff route close finish ci-place check-place check-floorplan picture congestion eco
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -47,6 +47,7 @@ cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 clock-tree: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
+close: $(RESULTS)/5_3_close.odb
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.v: $(call content_stamp,1_synth,$(RTL_FILES) flow/synth.tcl)
@@ -76,7 +77,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content_stamp,5_1_grt,flow/g
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content_stamp,5_route,flow/route.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,5_route,flow/route.tcl)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call content_stamp,6_final,flow/finish.tcl $(FLOW_SCRIPTS))
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(call content_stamp,5_route_spef,flow/extract.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,5_route_spef,flow/extract.tcl)
+
+$(RESULTS)/5_3_close.odb: $(RESULTS)/5_route.spef $(call content_stamp,5_3_close,flow/close.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,5_3_close,flow/close.tcl)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_close.odb $(call content_stamp,6_final,flow/finish.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,6_final,flow/finish.tcl)
 
 # the stream merges the routed DEF with the cell and sram layouts, by the kit flow's own klayout scripts

@@ -36,3 +36,43 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - not reached
      - not reached
      - 928,527 (42,808 cells)
+   * - :doc:`r03_clock_tree_route`
+     - 0008903
+     - 16
+     - detailed route
+     - met after the tree's repair (estimate)
+     - 0 (estimate)
+     - met after repair (estimate)
+     - 116
+     - 0 (router)
+     - not measured
+   * - :doc:`r04_first_signoff`
+     - 0008903
+     - 16
+     - GDS, whole sign-off
+     - -19.50
+     - -1,996
+     - -3.666
+     - 116
+     - 1,396 (NBL.c, NBL.d, NW.b1, off-grid)
+     - 1,010,809 (49,468 cells)
+   * - :doc:`r05_second_signoff`, routed block
+     - 103b3f4
+     - 16
+     - GDS, whole sign-off
+     - -4.636
+     - -1,612
+     - -0.371
+     - 0
+     - 0
+     - 1,011,463 (49,245 cells)
+   * - :doc:`r05_second_signoff`, after the closing stage
+     - this commit
+     - 16
+     - GDS, whole sign-off
+     - -2.872
+     - -221
+     - -0.331
+     - 0
+     - 0
+     - 1,017,543 (49,909 cells)
