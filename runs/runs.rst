@@ -67,7 +67,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 1,011,463 (49,245 cells)
    * - :doc:`r05_second_signoff`, after the closing stage
-     - this commit
+     - a3aa3eb
      - 16
      - GDS, whole sign-off
      - -2.872

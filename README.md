@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-Figures are from the whole sign-off run recorded in `runs/r05_second_signoff.rst` (`runs/signoff.csv`), on the layout that the committed flow builds, unless a row names another run. The block is not signed off: the verdict is SIGNOFF OPEN with setup, hold, slew, clock and antenna items in `signoff/pending`.
+Figures are from the whole sign-off run recorded in `runs/r05_second_signoff.rst` (`runs/signoff.csv`), on the layout that the flow of commit a3aa3eb builds, unless a row names another run. The block is not signed off: the verdict is SIGNOFF OPEN with setup, hold, slew, clock and antenna items in `signoff/pending`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
