@@ -54,6 +54,8 @@ Every other check passed on both: bench, gatesim (25 items), coverage, mutants, 
 Open
 ----
 
-The closing stage's repair sees the extracted parasitics for timing, but the resizer estimates the nets it changes from placement, so its own view ended with setup met and hold at +0.03 ns while the sign-off still finds 522 setup and 105 hold misses. The worst setup paths run in the estimator and the filter, the worst slews are on the shared address and data nets of the chip-buffer macros, and the port register over the limit is one of the sequencer registers behind a split clock leaf. The rerouted nets also carry 38 antenna violations, since this stage has no antenna repair. Each stands in ``signoff/pending``. The next step is a repair round that rereads the extracted parasitics after each change, with antenna repair on its reroute.
+The closing stage's repair sees the extracted parasitics for timing, but the resizer estimates the nets it changes from placement, so its own view ended with setup met and hold at +0.03 ns while the sign-off still finds 522 setup and 105 hold misses. The worst setup paths run in the estimator and the filter, the worst slews are on the shared address and data nets of the chip-buffer macros, and the port register over the limit is one of the sequencer registers behind a split clock leaf. The rerouted nets also carry 38 antenna violations, since this stage has no antenna repair. Each stands in ``signoff/pending``. The next step is a repair round that rereads the extracted parasitics after each change, with antenna repair on its reroute. An antenna repair added to the end of the closing stage, tried once in a copy of the build, stopped with ``ODB-0373`` before placing a diode, because the clock nets are still held with ``set_dont_touch`` from the repair; the stage must release them first.
+
+With the pending list of this commit, the whole sign-off run (6 jobs, 11 minutes) ends with ``SIGNOFF OPEN nandina_slic (not signed off): 26 passed; open: antenna, slack, clocks, electrical``, and the check ``record`` finds all 16 figures within 2% of ``runs/signoff.csv``.
 
 Not checked: the kit's extra DRC rules and metal density (left out as at a release of this size), and the late-change revision.
