@@ -160,6 +160,26 @@ The mutant that survives forces the enable of the first correction register of `
 
 In this RTL the altered set that ``codeset`` commits after slot 3's first cleaned beat would not change the cleaned samples of slot 3 even if it were taken, so that step shows only that the discard leaves the slot and the queue intact.
 
+Gate-level scripts
+------------------
+
+Two scripts of the project run on the final netlist, with the kit's cell and SRAM models in Icarus Verilog 13 (``tb/gate/``). They are part of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen to fail on
+   * - ``make scan-shift``
+     - The eight chains are traced from the netlist, and every scan flop must lie on exactly one chain with no inversion. With ``test_mode`` and ``scan_en`` high and both clocks at 40 ns, a pseudo-random pattern is shifted through all chains, every bit at ``scan_out`` and every flop after the load is compared, and ``scan_en`` is toggled at the port between shifts (finding L5). The SRAM enables must stay low throughout.
+     - ``make scan-shift-broken``, a copy with one SCD moved (chain 3, position 700), which reports the flop left off the chain and the bit mismatches
+   * - ``make four-state``
+     - Every flop starts unknown, both clocks run, each reset is held low for four cycles of its clock, and after 300 core cycles ``sym_ready``, ``clean_valid``, ``clean_slot_start``, ``ahb_hreadyout`` and ``ahb_hresp`` must be known, with ``sym_ready``, ``clean_valid`` and ``ahb_hreadyout`` low during reset and for two edges after it.
+     - ``SKIP_RESET=core``, which leaves the core reset high and reports the unknown core outputs
+
+The flops get a clock-to-output delay of 0.1 ns, because with zero delay the kit's models lose bits behind the clock tree. No other delay is simulated, so the scripts check connectivity and reset behavior and not timing. A capture cycle and a change of ``test_mode`` during shift are not simulated. On the netlist of the second sign-off run both scripts passed (runs/, second sign-off record).
+
 Running
 -------
 
