@@ -91,3 +91,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 40960
+
+# outline fixed at RTL freeze and shared by both revisions: 3:2 at 54% starting
+# utilization gives about 2344.7 x 1563.1 um (3.665 mm2); a few um of grid rounding only
+[[goal]]
+figure = "die_area_um2"
+min = 3658000
+max = 3672000
