@@ -258,7 +258,7 @@ Scan and clock gating
 
 Every flop is a mux-D scan flop, and a flop without a functional reset has its reset pin tied off. The flops form eight chains that are stitched by placement, chains 0 to 6 on ``core_clk`` and chain 7 on ``fab_clk``, so no chain mixes clocks. No chain ends on the first stage of a synchronizer. The core chains are balanced at N / 7 flops each for N core flops, about 1,150 at ``WINDOW_CHIPS`` = 20, which takes 46 us per load at 25 MHz. The scan ports stand in the RTL with ``scan_out`` tied low, and the flow replaces the ties with the chains.
 
-``test_mode`` bypasses both reset synchronizers, so that the reset pins reach the flops directly, and holds every SRAM enable low, so that shift neither writes nor reads a macro. The macros are not on the chains, and their BIST inputs are tied off. ``scan_en`` and ``test_mode`` are not registered at their pins, because a pin flop on a chain would change them during shift.
+``test_mode`` bypasses both reset synchronizers, so that the reset pins reach the flops directly, and holds every SRAM enable low, so that shift neither writes nor reads a macro. The macros are not on the chains, and their BIST inputs are tied off by tie cells of their own, at most eight pins each, so that no tie net runs from one macro to the next. ``scan_en`` and ``test_mode`` are not registered at their pins, because a pin flop on a chain would change them during shift.
 
 Registers that hold their value in most cycles are clock-gated through ``slic_clock_gate``, with ``scan_en`` as the test enable so that every gated flop shifts. A gated register needs no hold multiplexer, which saves area on the tap banks in particular.
 
@@ -341,7 +341,7 @@ The outline is a 3:2 rectangle, W wide and H high, fixed at RTL freeze and share
 
     A_std = 0.54 ((1.5 H - 2 m) (H - 2 m) - A_mac - (H/5 - m)^2)
 
-with m the core margin (17.76 um east and west, 18.90 um north and south, whole sites and rows) and A_mac = 12 x 784.48 x 191.34 um = 1.801 mm2 for the macros. H follows from A_std, the standard-cell area that the first synthesis reports, and the floorplan script finds it by bisection.
+with m the core margin (17.76 um east and west, 18.90 um north and south, whole sites and rows) and A_mac = 12 x 784.48 x 191.34 um = 1.801 mm2 for the macros. H follows from A_std, the standard-cell area that the first synthesis reports, found by bisection. Since RTL freeze the floorplan script takes H = 1563.13 um as fixed (section "RTL freeze").
 
 The estimate by units is A_std = A_0 + ``WINDOW_CHIPS`` x A_s. A slice takes A_s = 0.031 mm2, of which 288 tap-bank flops of 63.5 um2 take 0.018 mm2, and the rest of the block takes A_0 = 0.24 mm2. At ``WINDOW_CHIPS`` = 20 the block thus has 0.74 mm2 with two tap banks and 0.86 mm2 with the third bank, about 8,400 scan flops in all.
 
@@ -373,6 +373,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as of commit 1e3cfff, the last change to any RTL file, at ``WINDOW_CHIPS`` = 16. Its synthesis has 35,694 cells without buffers (the sign-off counts 35,676 logic cells and 35,792 in all). The scan-inserted netlist with its ties covers A_std = 871,790 um2 at the start of global placement, so the outline is fixed at W x H = 2344.7 x 1563.1 um (3:2), with a keep-out square of 312.6 um, and the floorplan check measures 54.1% starting utilization. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and changes the outline only through a new freeze.
+
+One synthesis change followed the freeze, with the RTL unchanged. Each filter slice has its own copy of the step count, so that the tap selects of a slice are driven from inside it, and the tap intake holds the slot bits twice. Flat synthesis merged each set into one flop, so that one step register drove the selects of all 16 slices over 0.84 pF and set the worst routed path (runs/, closure record). The synthesis script now marks these registers to be kept, which adds 60 flops and gives 36,045 cells. The outline stays at its frozen size, where the starting utilization becomes 54.3%.
 
 The first synthesis (runs/) replaces this estimate. At ``WINDOW_CHIPS`` = 20 it counted 40,820 cells, about 1,290 for each slice, so the window is set to 16, the accepted value nearest the planned 31,000 cells. At 16 the block has 35,694 cells without buffers and 0.872 mm2 of scan-inserted standard cells, which is 15% above the planned count and is stated rather than trimmed. The floorplan script solves the equation above for H with m = 17.76 um in x and 18.90 um in y (whole sites and rows), which gives an outline of 2344.7 x 1563.1 um, a keep-out of 312.6 um and a starting utilization of 54.1% (runs/, placement record). The model keeps the bit-true regeneration error at or below -32.1 dB at this window ("Nandina-SLIC word lengths", section "Regeneration error").
 
@@ -445,7 +447,7 @@ Pins are placed by edge as given in "Nandina-SLIC interface", section "Timing at
 Clock tree
 ----------
 
-The core tree starts at the ``core_clk`` pin in the north. A root buffer beside the pin drives a trunk down the logic column, which feeds a level buffer at the height of each channel and one at the south band. Each level buffer drives a branch buffer beside the trunk for the column rows at its height and one at the middle of its channel for the channel's cells, and one buffer for each pair of macros that face the channel. The band has a channel branch only. The tree builder grows the tree below each branch and below each clock gate, with leaves of at most eight sinks (the fanout limit of the kit's Liberty) and repeaters every 300 um. Clock wires run on Metal4 and Metal5, whose resistance is less than half that of Metal3, and are estimated on Metal4.
+The core tree starts at the ``core_clk`` pin in the north. A root buffer beside the pin drives a trunk down the logic column, which feeds a level buffer at the height of each channel and one at the south band. Each level buffer drives a branch buffer beside the trunk for the column rows at its height and one at the middle of its channel for the channel's cells, and one buffer for each pair of macros that face the channel. The band has a channel branch only. The tree builder grows the tree below each branch and below each clock gate, with leaves of at most eight sinks (the fanout limit of the kit's Liberty) and repeaters every 300 um. It leaves the small trees below clock gates unclustered, with leaves up to 800 um across, which break the clock-pin transition limit of 150 ps at the typical corner. Before the balance, the sinks of each leaf that spans more than 120 um with its driver are therefore grouped by place within 60 um, and each group gets a leaf buffer of its own. The registers of the west strip, which hold the ``rx_*`` and ``sym_*`` port registers, get a branch buffer of their own in the strip at the height of each channel, because the channel branch fed them over 2.5 mm of wire, 1.1 ns after the mean. The tree is not edited after the balance. Clock wires run on Metal2 to Metal5 (section "Wire estimates").
 
 The subtrees that the tree builder grows differ in depth. The branches differ by up to 0.9 ns, and within a branch the registers behind clock gates arrive up to 0.5 ns after the ungated ones. The clock-tree script therefore balances the tree with delay buffers in two steps. Inside each branch, delay goes ahead of the topmost gate-free buffers and ahead of the clock gates whose registers are early, up to the latest group of that branch. Then delay goes ahead of each early branch, up to the latest branch. Each step runs in rounds, because the delay of one stage is only an estimate (0.1 ns), and the registers are timed again after each round.
 
@@ -459,6 +461,56 @@ Power grid
 The standard cells are fed by Metal1 rails along the rows, which connect to TopMetal1 straps. Metal5 straps run east to west over the macro rows only, three pairs for each row, where they cross the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes, which run upright on Metal4, and connect to them. This leaves about 93% of the Metal5 tracks over the macros to signals, and none of the Metal5 tracks of the logic areas is taken by the grid. TopMetal1 and TopMetal2 straps carry the current across the block, and the supply pins ``VDD`` and ``VSS`` are on TopMetal2. ``VDDARRAY!`` is joined to ``VDD``. No grid shape enters the keep-out.
 
 Static IR drop is held within 3% of the supply on each rail, measured from the TopMetal2 pins. The Metal5 strap pitch over the macro field is the widest that keeps this limit, so that most Metal5 tracks stay free for the signals that run east to west over the macros.
+
+Physical closure
+----------------
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+Every stage before detailed routing estimates wires with the resistance and capacitance per um given below. They are fitted by least squares to the kit's extraction of a routed block, net by net, against the routed length on each layer and the vias on each cut (runs/, closure record). Capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as the sign-off's extraction does.
+
+.. list-table:: Wire estimates, nominal
+   :header-rows: 1
+
+   * - layer
+     - capacitance (fF/um)
+     - resistance (ohm/um)
+     - kit flow's values (fF/um, ohm/um)
+   * - Metal2
+     - 0.149
+     - 0.44
+     - 0.169, 2.54
+   * - Metal3
+     - 0.183
+     - 0.44
+     - 0.183, 1.54
+   * - Metal4
+     - 0.175
+     - 0.44
+     - 0.166, 0.63
+   * - Metal5
+     - 0.204
+     - 0.44
+     - 0.086, 0.68
+   * - via, each cut
+     - 
+     - 20
+     - 2
+
+The kit flow's values put Metal5 at less than half of its extracted capacitance, and the lower layers at up to six times their resistance. With them, the placement and global-route estimates met the setup margin on nets that extracted at two to four times the estimated load. Metal2 to Metal5 extract to the same resistance, so clock nets take all four layers. On Metal4 and Metal5 alone, the clock reached the west strip round the field, and one leaf feed of the C2 branch carried 0.56 pF.
+
+Repair
+~~~~~~
+
+Repair works to a transition of 1 ns on every net, well inside the library's 2.5 ns, because long nets in the column with transitions of 1.5 to 2.6 ns cost up to 1 ns a stage once routed. The shared address, write-data and enable nets of the macros are buffered by design before repair. Each group of macro pins within 250 um, which is the pair of macros that face each other across a channel, gets a buffer of its own in the channel, so that repair buffers only the trunk from the driver to the channel. The SRAM inputs allow 0.595 ns of transition.
+
+Setup is repaired with the late change's margin of 0.26 ns after the tree and again on the global routes. On the global routes, electrical repair keeps a fifth of each transition and capacitance limit in hand for the detailed routes, since an SRAM output that met its 64 fF there extracted at 67 fF. Each repair on the global routes is followed by a full global route, because an incremental route after repair passed on an overflow. A full route stops the stage on any overflow. Hold is repaired at both corners with a margin of 0.03 ns. The delay cells (``sg13g2_dlygate4sd*``) serve hold repair only and are barred from synthesis, electrical repair and setup repair.
+
+Closing rounds
+~~~~~~~~~~~~~~
+
+The routed block is closed in rounds. Each round reads the parasitics extracted from the round before, resizes cells in place for setup and adds delay cells for hold with the clock tree held, legalizes only new and resized cells, reroutes the nets of the cells that changed, and repairs antennas on the new wires with the clock nets released. Buffering is left out of the rounds, because repair has no parasitics for the nets that it makes: in a trial round, a fanout buffer that it added drove 0.24 pF from ``sg13g2_buf_1`` and cost 1.2 ns. Extraction runs in a session of its own, because it drops the router's patches from the wires that it reads, and each round is judged on its own extraction with the capacitance scaled per corner.
 
 Late change
 -----------

@@ -39,6 +39,11 @@ lassign [dict get $regions column] column_x0 column_y0 column_x1 column_y1
 set field_east [ord::dbu_to_microns $column_x0]
 lassign [dict get $regions C1] field_x0
 set channel_x [expr {([ord::dbu_to_microns $field_x0] + $field_east) / 2}]
+# the registers of the west strip get a branch of their own there, because the tree builder fed them from the
+# channel's branch over 2.5 mm of wire that came 1.1 ns late
+lassign [dict get $regions strip] strip_x0 strip_y0 strip_x1
+set field_west [ord::dbu_to_microns $strip_x1]
+set strip_x [ord::dbu_to_microns [expr {($strip_x0 + $strip_x1) / 2}]]
 
 set loads [$root_net getITerms]
 
@@ -61,8 +66,8 @@ foreach level $levels {
   [$level_buffer findITerm A] connect $trunk_net
   [$level_buffer findITerm X] connect $level_net
 
-  foreach side {west column} x [list $channel_x [expr {$trunk_x + 10}]] {
-    if {$level eq "band" && $side eq "column"} {
+  foreach side {west column strip} x [list $channel_x [expr {$trunk_x + 10}] $strip_x] {
+    if {$level eq "band" && $side ne "west"} {
       continue
     }
     set branch_buffer [new_buffer clock_branch_${level}_$side sg13g2_buf_8 $x $y]
@@ -101,10 +106,23 @@ foreach iterm $loads {
     move_load $iterm [dict get $branch_nets band west]
   } elseif {$x >= $field_east} {
     move_load $iterm [dict get $branch_nets [level_of $y $levels $level_y] column]
+  } elseif {$x < $field_west} {
+    move_load $iterm [dict get $branch_nets [level_of $y {C3 C2 C1} $level_y] strip]
   } else {
     move_load $iterm [dict get $branch_nets [level_of $y $levels $level_y] west]
   }
 }
+# a branch that took no sink is removed again
+dict for {level sides} $branch_nets {
+  dict for {side net} $sides {
+    if {[llength [$net getITerms]] < 2} {
+      odb::dbInst_destroy [$block findInst clock_branch_${level}_$side]
+      odb::dbNet_destroy $net
+      dict unset branch_nets $level $side
+    }
+  }
+}
+
 dict for {group iterms} $macro_groups {
   set channel [lindex [split $group _] 0]
   set x 0.0
@@ -203,6 +221,79 @@ proc split_clock_fanout {limit} {
   utl::info FLW 303 "$added buffers split clock nets over $limit loads"
 }
 split_clock_fanout $cts_cluster_size
+
+# the tree builder leaves small gated trees unclustered, with leaves up to 800 um across that break the clock slew
+# limit, so such leaves get a buffer for each group of sinks within the cluster diameter, ahead of the balance
+proc cluster_wide_leaves {diameter} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set limit [ord::microns_to_dbu $diameter]
+  set leaves 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [string match clock_macro_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    # the driver counts too, since a leaf buffer that legalization moved away from its sinks drives a long leaf
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set xs [lsort -integer [concat [lmap sink $sinks {lindex $sink 1}] $driver_x]]
+    set ys [lsort -integer [concat [lmap sink $sinks {lindex $sink 2}] $driver_y]]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= 2 * $limit} {
+      continue
+    }
+    incr leaves
+    set sinks [lsort -integer -index 1 $sinks]
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+      }
+      set name clock_cluster_[incr added]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set cluster_net [odb::dbNet_create $block ${name}_out]
+      $cluster_net setSigType CLOCK
+      [$buffer findITerm X] connect $cluster_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $cluster_net
+      }
+      [$buffer findITerm A] connect $net
+    }
+  }
+  utl::info FLW 304 "$leaves wide clock leaves split into $added clusters"
+}
+cluster_wide_leaves $cts_cluster_diameter
 detailed_placement
 
 
@@ -391,6 +482,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 detailed_placement
 global_connect
+rename_nets_apart
 save_stage 4_1_cts.odb
 
 estimate_parasitics -placement

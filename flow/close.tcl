@@ -1,88 +1,43 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/scan.tcl
+source flow/round_report.tcl
 set ::clock_tree_built 1
-open_stage 5_route.odb
+set round $::env(CLOSE_ROUND)
+open_stage $::env(CLOSE_INPUT) 0
 set block [ord::get_db_block]
 
 # parasitics of the routed wires, extracted in a session of their own
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_route.spef
+  read_spef -corner $corner [file rootname $::env(CLOSE_SPEF)]_$corner.spef
 }
-report_place_timing $reports/timing_route.txt
+read_constraints
+report_place_timing $reports/timing_close_${round}_start.txt
 
 # the routed state, to find what repair touches
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 
-# repair with fill out of the way
+# repair with fill out of the way and the clock tree held
 remove_fillers
 set_route_adjustments
-global_route -start_incremental -allow_congestion
-
-# clock leaves whose sinks lie far apart break the clock slew limit (150 ps at the typical corner), so their sinks
-# are split by place behind buffers of their own, one stage that the balance of the rest does not see
-proc split_slow_clock_leaves {limit} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set nets {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict set nets [$net getName] $net
-    }
-  }
-  set count 0
-  dict for {name net} $nets {
-    set driver [driver_iterm $net]
-    set keyed [lmap iterm [$net getITerms] {
-      if {$iterm eq $driver} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      list $iterm $x $y
-    }]
-    set keyed [lsort -integer -index 1 $keyed]
-    set size [expr {int(ceil([llength $keyed] / 2.0))}]
-    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
-      set group [lrange $keyed $first [expr {$first + $size - 1}]]
-      set x 0
-      set y 0
-      foreach item $group {
-        set x [expr {$x + [lindex $item 1] / [llength $group]}]
-        set y [expr {$y + [lindex $item 2] / [llength $group]}]
-      }
-      set buffer_name clock_leaf_split_[incr count]
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block ${buffer_name}_out]
-      $leaf setSigType CLOCK
-      [$buffer findITerm X] connect $leaf
-      foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      [$buffer findITerm A] connect $net
-    }
-  }
-  utl::info FLW 602 "[dict size $nets] clock leaves split behind $count buffers"
+global_route -start_incremental
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+foreach name $clock_nets {
+  set_dont_touch [get_nets $name]
 }
-split_slow_clock_leaves 0.20
+# repair here has the extracted parasitics of the nets that it leaves alone and none of the nets that it makes,
+# which buffering then takes for short: a fanout buffer that repair_design added in a trial round drove 0.24 pF
+# from sg13g2_buf_1 and cost 1.2 ns, so setup is repaired by resizing in place and hold by delay cells, which sit
+# beside their loads
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup
+repair_hold $hold_margin
 
-# the clock tree is held through repair
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
-repair_design
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+# only new and resized cells move in legalization
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -97,14 +52,22 @@ foreach inst [$block getInsts] {
 }
 
 # new, resized or moved cells lose the wires of their nets, which the router then mends
-set touched 0
+set added 0
+set changed 0
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
-  incr touched
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $rerouted [$net getName]]} {
@@ -113,11 +76,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 601 "$touched instances added, resized or moved, [dict size $rerouted] nets to reroute"
+set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+utl::info FLW 601 "round $round: $added instances added, $changed resized or moved, $removed removed, [dict size $rerouted] nets to reroute"
+set handle [open $reports/close_changes.txt a]
+puts $handle "round $round: $added added, $changed resized or moved, $removed removed, [dict size $rerouted] nets rerouted"
+close $handle
 global_route -end_incremental
+foreach name $clock_nets {
+  unset_dont_touch [get_nets $name]
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $reports/close_drc.rpt -verbose 1
-check_antennas -report_file $reports/antenna_close.rpt
+detailed_route -output_drc $reports/close_${round}_drc.rpt -verbose 1
 
-save_stage 5_3_close.odb
+# antennas on the rerouted nets, with the clock nets free again so that diodes can go on them too
+if {[check_antennas -report_file $reports/antenna_close_${round}.rpt]} {
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/close_${round}_antenna_drc.rpt -verbose 1
+  check_antennas -report_file $reports/antenna_close_${round}_final.rpt
+}
+
+save_stage $::env(CLOSE_OUTPUT)

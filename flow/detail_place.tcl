@@ -1,6 +1,73 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan.tcl
 open_stage 3_3_place_gp.odb
+
+# the address, write-data and enable nets of the macros span two channels and both columns, so each pair of
+# macros facing each other across a channel gets a buffer of its own in the channel, and repair sees only the trunk
+proc buffer_macro_nets {pair_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set span [ord::microns_to_dbu $pair_span]
+  set added 0
+  set nets {}
+  foreach macro [macros] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && ![string match *CLK* [[$iterm getMTerm] getName]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $iterm $x $y]
+      }
+    }
+    set pins [lsort -integer -index 1 $pins]
+    while {[llength $pins]} {
+      lassign [lindex $pins 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        if {abs([lindex $pin 1] - $first_x) + abs([lindex $pin 2] - $first_y) <= $span} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set pins $rest
+      set x 0
+      set y 0
+      foreach pin $group {
+        set x [expr {$x + [lindex $pin 1] / [llength $group]}]
+        set y [expr {$y + [lindex $pin 2] / [llength $group]}]
+      }
+      set buffer_name macro_net_buffer_[incr added]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set pair_net [odb::dbNet_create $block ${buffer_name}_out]
+      [$buffer findITerm X] connect $pair_net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $pair_net
+      }
+      [$buffer findITerm A] connect $net
+    }
+  }
+  utl::info FLW 402 "[dict size $nets] macro input nets driven through $added pair buffers"
+}
+buffer_macro_nets 250
+global_connect
 
 # ports and electrical repair
 estimate_parasitics -placement

@@ -1,21 +1,13 @@
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-open_stage 5_3_close.odb
+open_stage $::env(FINISH_INPUT)
 
 estimate_parasitics -placement
 report_place_timing $reports/timing_final.txt
 report_units $reports/units_final.txt "routed"
 
-# nets of the built clock tree share their driver's name, which Verilog does not allow in one module
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-utl::info FLW 701 "$renamed nets renamed apart from their instances"
+rename_nets_apart
 
 save_stage 6_final.odb
 write_def $results/6_final.def

@@ -18,10 +18,8 @@ report_units $reports/units_synth.txt "synthesized, without buffers"
 # scan flops
 replace_scan_flops
 set unit_area [report_units $reports/units_scan.txt "scan flops, start of placement"]
-set cell_area [expr {[dict get $unit_area total] + [tie_split_area_um2]}]
 
-# outline
-set utilization 0.54
+# outline, fixed at RTL freeze, where 3:2 and 54% starting utilization gave a height of 1563.13 um
 set margin_x 17.76
 set margin_y 18.90
 set row_height 3.78
@@ -29,22 +27,7 @@ set site_width 0.48
 set sram_master [[ord::get_db] findMaster $sram]
 set macro_width [ord::dbu_to_microns [$sram_master getWidth]]
 set macro_height [ord::dbu_to_microns [$sram_master getHeight]]
-set macro_count [llength [macros]]
-set needed [expr {$cell_area / $utilization + $macro_count * $macro_width * $macro_height}]
-
-# the die is 1.5 h by h, and its core less the keep-out square of h/5 must hold the cells at the target and the macros
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.005} {
-  set h [expr {($low + $high) / 2}]
-  set core_free [expr {(1.5 * $h - 2 * $margin_x) * ($h - 2 * $margin_y) - ($h / 5 - $margin_x) * ($h / 5 - $margin_y)}]
-  if {$core_free < $needed} {
-    set low $h
-  } else {
-    set high $h
-  }
-}
-set die_height [expr {round($high * 100) / 100.0}]
+set die_height 1563.13
 set die_width [expr {1.5 * $die_height}]
 set keepout_side [expr {$die_height / 5}]
 initialize_floorplan -site CoreSite \

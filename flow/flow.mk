@@ -34,11 +34,11 @@ content_stamp = $(shell mkdir -p $(STAMPS) && sum=$$( { echo $(WINDOW_CHIPS) $(C
 define run_openroad
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@echo "$(1): openroad $(2)"
-	@openroad -no_splash -exit -threads $(NUM_CORES) $(2) > $(LOGS)/$(1).log 2>&1 || \
+	@$(3) openroad -no_splash -exit -threads $(NUM_CORES) $(2) > $(LOGS)/$(1).log 2>&1 || \
 	  { tail -40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place clock-tree cts global-route handoff route close finish ci-place check-place check-floorplan picture congestion eco
+.PHONY: synth floorplan place clock-tree cts global-route handoff route close finish ci-place check-place check-floorplan picture congestion
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -47,7 +47,7 @@ cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 clock-tree: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
-close: $(RESULTS)/5_3_close.odb
+close: $(CLOSE_LAST:.odb=.spef)
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.v: $(call content_stamp,1_synth,$(RTL_FILES) flow/synth.tcl)
@@ -77,14 +77,25 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content_stamp,5_1_grt,flow/g
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content_stamp,5_route,flow/route.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,5_route,flow/route.tcl)
 
-$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(call content_stamp,5_route_spef,flow/extract.tcl $(FLOW_SCRIPTS))
-	$(call run_openroad,5_route_spef,flow/extract.tcl)
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(call content_stamp,5_route_spef,flow/extract.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,5_route_spef,flow/extract.tcl,EXTRACT_DB=5_route.odb EXTRACT_SPEF=$(RESULTS)/5_route.spef)
 
-$(RESULTS)/5_3_close.odb: $(RESULTS)/5_route.spef $(call content_stamp,5_3_close,flow/close.tcl $(FLOW_SCRIPTS))
-	$(call run_openroad,5_3_close,flow/close.tcl)
+# closing rounds on the routed block, each judged on the extraction of the round before
+CLOSE_ROUNDS := 2
+CLOSE_LAST := $(RESULTS)/5_3_close_$(CLOSE_ROUNDS).odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_3_close.odb $(call content_stamp,6_final,flow/finish.tcl $(FLOW_SCRIPTS))
-	$(call run_openroad,6_final,flow/finish.tcl)
+define close_round
+$(RESULTS)/5_3_close_$(1).odb: $(2).spef $(call content_stamp,5_3_close_$(1),flow/close.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
+	$$(call run_openroad,5_3_close_$(1),flow/close.tcl,CLOSE_ROUND=$(1) CLOSE_INPUT=$(notdir $(2)).odb CLOSE_SPEF=$(2).spef CLOSE_OUTPUT=5_3_close_$(1).odb)
+
+$(RESULTS)/5_3_close_$(1).spef: $(RESULTS)/5_3_close_$(1).odb $(call content_stamp,5_3_close_$(1)_spef,flow/extract.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
+	$$(call run_openroad,5_3_close_$(1)_spef,flow/extract.tcl,EXTRACT_DB=5_3_close_$(1).odb EXTRACT_SPEF=$(RESULTS)/5_3_close_$(1).spef)
+endef
+$(eval $(call close_round,1,$(RESULTS)/5_route))
+$(foreach round,$(shell seq 2 $(CLOSE_ROUNDS)),$(eval $(call close_round,$(round),$(RESULTS)/5_3_close_$(shell expr $(round) - 1))))
+
+$(RESULTS)/6_final.odb: $(CLOSE_LAST:.odb=.spef) $(call content_stamp,6_final,flow/finish.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,6_final,flow/finish.tcl,FINISH_INPUT=$(notdir $(CLOSE_LAST)))
 
 # the stream merges the routed DEF with the cell and sram layouts, by the kit flow's own klayout scripts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -150,25 +161,19 @@ congestion: $(RESULTS)/3_place.odb
 	$(call run_openroad,3_congestion,flow/congestion.tcl)
 	@grep -A12 "Final congestion report" $(LOGS)/3_congestion.log
 
-# one late-change round on a routed database, with sign-off's parasitics of that database
-ECO_ROUND ?= 1
-ECO_INPUT ?= $(RESULTS)/6_final.odb
-ECO_PARASITICS ?= build/signoff/nandina_slic/parasitics
-
-eco:
-	@ECO_ROUND=$(ECO_ROUND) ECO_INPUT=$(ECO_INPUT) ECO_PARASITICS=$(ECO_PARASITICS) ECO_OUTPUT=$(RESULTS)/eco_$(ECO_ROUND).odb \
-	  openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/eco_$(ECO_ROUND).log 2>&1 || \
-	  { tail -40 $(LOGS)/eco_$(ECO_ROUND).log; exit 1; }
-	@cat $(REPORTS)/eco_$(ECO_ROUND).txt
-
-# hand-off views of the routed block: GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF and SDC
+# hand-off views of the routed block: GDS, abstract LEF, a Liberty view and SPEF for each corner, netlist, SDC and
+# the pin table; the small ones are committed in handoff/ and held to this build by the sign-off
 HANDOFF := build/handoff
-handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+handoff: $(HANDOFF)/nandina_slic_pins.csv
+
+$(HANDOFF)/nandina_slic_pins.csv: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/handoff.tcl flow/pin_table.py
 	@mkdir -p $(HANDOFF)
 	@for corner in slow fast; do \
 	  echo "handoff: $$corner"; \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl \
-	    > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_DB=$(RESULTS)/6_final.odb \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
 	@cp $(RESULTS)/6_final.gds $(HANDOFF)/nandina_slic.gds
+	@python3 flow/pin_table.py $(RESULTS)/6_final.def --sdc constraints/nandina_slic_func.sdc -o $@
 	@ls $(HANDOFF)

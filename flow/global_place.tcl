@@ -10,10 +10,13 @@ global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains
 
 # ties split by location, each serving up to eight loads, the kit's fanout limit
-# repair_tie_fanout gives every load a tie of its own, 11,600 of them for the reset pins of flops without a reset
+# repair_tie_fanout gives every load a tie of its own, 11,600 of them for the reset pins of flops without a reset;
+# the pins of each macro get ties of their own, since a group that ran on to the next macro drove its last pins
+# over 100 um of wire and broke their transition limit
 proc split_ties {master port} {
   set block [ord::get_db_block]
   set bin [ord::microns_to_dbu $::scan_bin_height]
+  set macro_names [lsort [lmap inst [macros] {$inst getName}]]
   set count 0
   foreach tie [$block getInsts] {
     if {[[$tie getMaster] getName] ne $master} {
@@ -29,29 +32,40 @@ proc split_ties {master port} {
       if {!$found} {
         lassign [location [$iterm getInst]] x y
       }
-      set row [expr {$y / $bin}]
+      set group [lsearch -exact $macro_names [[$iterm getInst] getName]]
+      set row [expr {$group < 0 ? $y / $bin : -1 - $group}]
       lappend keyed [list $row [expr {($row % 2) ? -$x : $x}] $iterm $x $y]
     }
     set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    for {set first 0} {$first < [llength $order]} {incr first 8} {
-      set group [lrange $order $first [expr {$first + 7}]]
+    set groups {}
+    set group {}
+    foreach item $order {
+      if {[llength $group] == 8 || ([llength $group] && [lindex $item 0] < 0 && [lindex $item 0] != [lindex $group 0 0])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
       lassign [lindex $group 0] row sweep iterm x y
-      if {$first == 0} {
-        $tie setLocation $x $y
-        continue
+      if {$group eq [lindex $groups 0]} {
+        set target $tie
+      } else {
+        set name "[$tie getName]_split_[incr count]"
+        set target [odb::dbInst_create $block [$tie getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_out]
+        [$target findITerm $port] connect $copy_net
+        foreach item $group {
+          set load [lindex $item 2]
+          $load disconnect
+          $load connect $copy_net
+        }
       }
-      set name "[$tie getName]_split_$first"
-      set copy [odb::dbInst_create $block [$tie getMaster] $name]
-      set copy_net [odb::dbNet_create $block ${name}_out]
-      [$copy findITerm $port] connect $copy_net
-      foreach item $group {
-        set load [lindex $item 2]
-        $load disconnect
-        $load connect $copy_net
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      incr count
+      $target setLocation $x $y
+      $target setPlacementStatus PLACED
     }
   }
   utl::info FLW 401 "$count $master added"

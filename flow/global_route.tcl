@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/scan.tcl
 set ::clock_tree_built 1
-open_stage 4_cts.odb
+open_stage 4_cts.odb 0
 
 # the sram abstract has no antenna values, so each macro input and each gate that a macro drives gets a diode beside it
 proc macro_antenna_diodes {} {
@@ -44,16 +44,28 @@ macro_antenna_diodes
 global_connect
 detailed_placement
 
+# each repair is followed by a full global route, since an incremental one passed on an overflow after repair_design
+# and left timing to be judged on detours; a full route stops the stage on any overflow
+proc reroute_changed {step} {
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $::reports/congestion_repair_$step.rpt
+  estimate_parasitics -global_routing
+}
+
 # global route
 set_route_adjustments
-# the overflow left is in routing cells that a macro edge cuts, where the global router counts no track across but
-# the detailed router finds the tracks beside the macro; the run record lists it
-global_route -verbose -allow_congestion -congestion_report_file $reports/congestion_route.rpt
+global_route -verbose -congestion_report_file $reports/congestion_route.rpt
 estimate_parasitics -global_routing
+read_constraints
+report_place_timing $reports/timing_global_route_start.txt
 
-# no repair or antenna repair at this stage: each incremental route runs the router's overflow iterations again,
-# and repair_design made no progress in 25 minutes; setup keeps the tree's margin of 0.26 ns, and antennas are
-# repaired on the detailed routes
+# repair on the global routes, setup with the late change's margin, and electrical limits with a fifth in hand for
+# the detailed routes, since an sram output extracted at 72 fF against its 64 fF after a repair that met it here
+repair_design -slew_margin 20 -cap_margin 20
+reroute_changed design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+reroute_changed timing
 global_connect
 report_place_timing $reports/timing_global_route.txt
 

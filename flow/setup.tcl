@@ -17,10 +17,13 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 
 # every stage
-set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# delay cells serve hold repair only, so that setup and electrical repair never pick a slow cell
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set signal_layers Metal2-Metal5
-# clock nets stay on Metal4 and Metal5, whose resistance is a quarter of the lower layers'
-set clock_layers Metal4-Metal5
+# clock nets take the signal layers, since Metal2 to Metal5 extract to the same resistance per um and the strip and
+# spine offer few tracks on Metal4 alone
+set clock_layers Metal2-Metal5
 
 # placement
 set place_density 0.60
@@ -40,23 +43,67 @@ set hold_margin 0.03
 set route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # stage databases
-proc open_stage {database} {
+# the port budgets hang on the register nearest the clock's mean arrival, which the constraints pick when they are
+# read, so stages with parasitics read them once the parasitics are in place, as the sign-off does
+proc open_stage {database {constraints 1}} {
   read_db $::results/$database
   stage_parasitics
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$constraints} {
+    read_constraints
+  }
+}
+
+proc read_constraints {} {
   read_sdc $::flow_sdc
 }
 
+# wire resistance and capacitance per um on each routing layer, fitted to the kit's extraction of the routed block
+# (runs/, closure record), against which the kit flow's values put Metal5 at 0.37 of its capacitance; capacitance
+# is scaled by 1.12 at the slow corner and 0.88 at the fast one, as in the sign-off's extraction
+set layer_capacitance {Metal2 1.494e-04 Metal3 1.827e-04 Metal4 1.747e-04 Metal5 2.042e-04}
+set layer_resistance 4.40e-04
+set via_resistance 2.0e-02
+set corner_scale {slow 1.12 fast 0.88}
+
 proc stage_parasitics {} {
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer Metal4
-  set_dont_use $::dont_use
+  dict for {corner scale} $::corner_scale {
+    dict for {layer capacitance} $::layer_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance $::layer_resistance -capacitance [expr {$scale * $capacitance}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance $::via_resistance
+    }
+    set_wire_rc -corner $corner -signal -resistance $::layer_resistance -capacitance [expr {$scale * 1.782e-04}]
+    set_wire_rc -corner $corner -clock -layer Metal4
+  }
+  set_dont_use [concat $::dont_use $::hold_cells]
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 proc set_route_adjustments {} {
   dict for {layer adjustment} $::route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+# the tree builder names a net like its driver, which breaks the reading of a written SPEF and Verilog
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  utl::info FLW 701 "$renamed nets renamed apart from their instances"
 }
 
 proc save_stage {database} {

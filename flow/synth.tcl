@@ -22,6 +22,14 @@ foreach unit [split [string trim [tee -q -s result.string select -list-mod $top 
   }
 }
 
+# registers that the rtl copies on purpose to keep a fanout local stay apart, since flat synthesis merges each set
+# into one flop that drives the whole unit (the slice step drove all 16 slices over 0.84 pF)
+yosys proc
+foreach {module wire count} {slic_regen_slice step 16 slic_regen_filter tap_slot 1} {
+  select -assert-min $count "$module\$*/w:$wire" %ci1 "$module\$*/t:\$dff" %i
+  setattr -set keep 1 "$module\$*/w:$wire" %ci1 "$module\$*/t:\$dff" %i
+}
+
 # generic synthesis
 # radix-4 booth halves the partial products and kogge-stone keeps carry chains at log depth, because the slow corner has no full-adder cell
 synth -top $top -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
