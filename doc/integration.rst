@@ -4,43 +4,67 @@ Nandina-SLIC integration notes
 Block
 -----
 
-Nandina-SLIC is delivered as one hard block, ``nandina_slic``, with signals on Metal1 to Metal5 and a supply grid of Metal1 rails and Metal5, TopMetal1 and TopMetal2 straps. The outline is a 3:2 rectangle fixed at RTL freeze, about 2330 x 1550 um at ``WINDOW_CHIPS`` = 20 ("Nandina-SLIC plan", section "Floorplan"), and the LEF gives its exact size. A square in the north-east corner, a fifth of the outline's height on a side, holds no shape of the block on any layer and is reserved for the modem's chip-rate PLL. Everywhere else the block uses every routing layer, so top-level wiring goes around it.
+Nandina-SLIC is delivered as one hard block, ``nandina_slic``, with signals on Metal1 to Metal5 and a supply grid of Metal1 rails and Metal5, TopMetal1 and TopMetal2 straps. The outline is a 3:2 rectangle fixed at RTL freeze, 2344.695 x 1563.13 um at ``WINDOW_CHIPS`` = 16 ("Nandina-SLIC plan", section "RTL freeze"), and the LEF gives its exact size. A square in the north-east corner, a fifth of the outline's height on a side, holds no shape of the block on any layer and is reserved for the modem's chip-rate PLL. Everywhere else the block uses every routing layer, so top-level wiring goes around it.
 
-Ports by edge
--------------
+Pins
+----
+
+Every pin of the block is listed in the pin table ``handoff/nandina_slic_pins.csv``, one row per pin shape, with its direction, use, edge, order along the edge, layer, and the centre and size of the shape. The table is generated from the final DEF by ``flow/pin_table.py``, which gives the ports of ``create_clock`` in the functional constraints the use ``clock``, and it is regenerated rather than edited. Coordinates are in um from the lower-left corner of the outline, which is 2344.695 um wide and 1563.13 um high. The order counts west to east on the north and south edges and south to north on the east and west edges.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - pins in order
+     - layer
+     - pin centres (um)
      - position
    * - north
      - ``core_clk``
+     - Metal2
+     - x = 2011.68
      - just west of the keep-out, next to the PLL
-   * - west
-     - ``sym_data[31:0]``, ``sym_valid``, ``sym_ready``
-     - north part, beside the symbol-buffer channel
-   * - west
-     - ``rx_data[31:0]``, ``rx_valid``, ``rx_slot_start``, ``rx_frame_start``
-     - south part, beside the two chip-buffer channels
    * - east
-     - ``clean_data[31:0]``, ``clean_valid``, ``clean_slot_start``, ``clean_ready``
+     - ``clean_valid``, ``clean_ready``, ``clean_slot_start``, ``clean_data``
+     - Metal3
+     - y = 335.58 to 364.14
      - south part, beside the subtractor
    * - south
-     - ``tap_data[31:0]``, ``tap_valid``
-     - over the south band
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal2
+     - x = 565.92 to 583.20
+     - south band
    * - south
-     - ``ahb_*`` (86 pins)
-     - over the south band
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``
+     - Metal2
+     - x = 1163.04 to 1246.56
+     - south band
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - over the south band
-   * - south
-     - ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
-     - over the south band
+     - ``tap_valid``, ``tap_data``
+     - Metal2
+     - x = 1407.84 to 1438.56
+     - south band
+   * - west
+     - ``rx_valid``, ``rx_slot_start``, ``rx_frame_start``, ``rx_data``
+     - Metal3
+     - y = 763.98 to 792.54
+     - south part, beside the two chip-buffer channels
+   * - west
+     - ``sym_valid``, ``sym_ready``, ``sym_data``
+     - Metal3
+     - y = 1293.18 to 1320.90
+     - north part, beside the symbol-buffer channel
 
-The west edge has 69 pins, the east edge 35, the south edge 140 and the north edge one. The order of the pins along each edge is that of the LEF and DEF in the hand-off.
+Every bus runs from bit 0 upwards in the order of its edge. The west edge has 69 pins, the east edge 35, the south edge 140 (86 of them ``ahb_*``) and the north edge one. The pins on the east and west edges are on Metal3 at a pitch of 0.84 um, and those on the south edge are on Metal2 at a pitch of 0.96 um. ``core_clk`` is on Metal2 as well, 20.39 um west of the keep-out, which begins at x = 2032.069 um. Each signal pin is a shape 0.2 um wide that reaches 0.72 um into the block from the outline, or 0.6 um for ``core_clk``. The pin shapes of the LEF in the hand-off are those of the DEF.
+
+The late-change revision must keep every pin of the base revision unchanged. Its table is checked against the one in the hand-off with the ``--compare`` option, which lists each difference and exits with a non-zero status if there is any. In the command, ``DEF`` is the final DEF of the revision to be checked:
+
+.. code-block:: sh
+
+   python3 flow/pin_table.py DEF --sdc constraints/nandina_slic_func.sdc \
+       --compare handoff/nandina_slic_pins.csv
+
+The table in the hand-off is written from the final DEF of the base revision by the same command with ``-o handoff/nandina_slic_pins.csv`` in place of the ``--compare`` option.
 
 Each port's budget outside the block is given in "Nandina-SLIC interface", section "Timing at the ports". The block was closed with every input driven by ``sg13g2_buf_2`` and every output loaded with 20 fF, and the Liberty models give the arcs that the modem top must time against.
 
@@ -93,7 +117,30 @@ In scan shift both clocks run at up to 25 MHz with ``scan_en`` and ``test_mode``
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on TopMetal2. The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
+The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps inside the outline. The pin table lists each strap as a row of its own, with the edge ``interior`` and the order counted south to north within the net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - use
+     - straps
+     - lowest centre (um)
+     - highest centre (um)
+   * - ``VDD``
+     - power
+     - 20
+     - y = 70.3
+     - y = 1506.7
+   * - ``VSS``
+     - ground
+     - 20
+     - y = 32.5
+     - y = 1468.9
+
+The straps are 2.2 um wide at a pitch of 75.6 um on each net, so the two nets alternate every 37.8 um. They run from x = 17.76 um to x = 2326.56 um, except the straps level with the keep-out (the top four of ``VDD`` and the top three of ``VSS``), which end at x = 2030.065 um, west of it. No supply shape reaches the outline, and TopMetal2 is the top metal of SG13G2, so the modem's grid must reach the straps on TopMetal2 inside the outline.
+
+The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
 
 Hand-off views
 --------------
@@ -108,12 +155,14 @@ Hand-off views
    * - LEF
      - outline, pins in their order along each edge, and obstructions on every layer outside the keep-out
    * - Liberty
-     - timing model of the block at the slow and fast corners
+     - timing model of the block at the slow and fast corners, each written in a session of its own from the functional constraints with no driving cell on ``core_clk`` and ``fab_clk``, because the top's clock tree drives them
    * - netlist
      - gate-level Verilog with the scan chains
    * - SPEF
-     - extracted parasitics at the slow and fast corners
+     - extracted parasitics at the slow and fast corners, the kit's nominal extraction with its capacitance scaled by 1.12 and 0.88
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
+   * - pin table
+     - every pin shape with its edge, order, layer and centre (``handoff/nandina_slic_pins.csv``)
 
 Each view is delivered for the base revision, signed off at 119.04 MHz, and for the late-change revision, signed off at 122.88 MHz, together with the ECO scripts that lead from one to the other. The Makefile builds every view from a clean checkout.
