@@ -1,0 +1,114 @@
+ECO_ROUNDS ?= 2
+ECO_BASE_DB ?= build/flow/results/ihp-sg13g2/nandina_slic/base/6_final.odb
+ECO_RESULTS ?= build/flow/results/ihp-sg13g2/nandina_slic/eco
+ECO_REPORTS ?= build/flow/reports/ihp-sg13g2/nandina_slic/eco
+ECO_LOGS ?= build/flow/logs/ihp-sg13g2/nandina_slic/eco
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+ECO_MODES := func shift
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# repair settings, with the limits off unless given
+ECO_SETUP_MARGIN ?= 0.0
+ECO_SETUP_MOVES ?= sizeup,split
+ECO_HOLD_BUFFER_PERCENT ?= 1.0
+ECO_MAX_PASSES ?=
+ECO_MAX_REPAIRS ?=
+ECO_REPAIR_DESIGN ?= 0
+ECO_ANTENNA_PASSES ?= 3
+ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+  ECO_MAX_PASSES=$(ECO_MAX_PASSES) ECO_MAX_REPAIRS=$(ECO_MAX_REPAIRS) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+  ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES)
+
+ECO_SCRIPTS := flow/setup.tcl flow/eco_report.tcl
+ECO_SDC := constraints/nandina_slic_eco_flow.sdc constraints/nandina_slic_flow.sdc constraints/nandina_slic_func.sdc \
+  constraints/nandina_slic_eco_func.sdc constraints/nandina_slic_eco_shift.sdc constraints/nandina_slic_shift.sdc
+ECO_NUMBERS := $(shell seq 1 $(ECO_ROUNDS))
+ECO_LAST := $(ECO_RESULTS)/eco_$(ECO_ROUNDS).odb
+
+# a step depends on a stamp that changes only with the text of its sources and its settings, as in the base flow
+eco_stamp = $(shell mkdir -p $(ECO_STAMPS) && sum=$$( { echo '$(3)'; cat $(2); } | md5sum | cut -d' ' -f1) && \
+  { [ "$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(ECO_STAMPS)/$(1); } && echo $(ECO_STAMPS)/$(1))
+
+# eco_openroad STEP ENVIRONMENT SCRIPT
+define eco_openroad
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "$(1): openroad $(3)"
+	@$(2) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) $(3) > $(ECO_LOGS)/$(1).log 2>&1 || \
+	  { tail -40 $(ECO_LOGS)/$(1).log; echo "$(1) failed, log in $(ECO_LOGS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: eco-finish eco-clock-tree $(addprefix eco-round-,0 $(ECO_NUMBERS))
+.PRECIOUS: $(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef
+
+# round 0 is the signed-off base
+$(ECO_RESULTS)/eco_0.odb: $(ECO_BASE_DB)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# parasitics of each round's database, in a session of their own
+$(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef: $(ECO_RESULTS)/eco_%.odb $(call eco_stamp,extract,flow/eco_extract.tcl)
+	$(call eco_openroad,eco_$*_extract,ECO_DB=$< ECO_SPEF=$(ECO_RESULTS)/eco_$*,flow/eco_extract.tcl)
+
+# each round is judged on its own extraction in the sign-off modes
+define eco_time
+	$(call eco_openroad,eco_$*_$(1),ECO_DB=$< ECO_SPEF_SLOW=$(word 2,$^) ECO_SPEF_FAST=$(word 3,$^) \
+	  ECO_SDC=constraints/nandina_slic_eco_$(1).sdc ECO_TIMING=$@,flow/eco_time.tcl)
+endef
+
+$(ECO_REPORTS)/eco_%_func.txt: $(ECO_RESULTS)/eco_%.odb $(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef \
+  $(call eco_stamp,time,flow/eco_time.tcl $(ECO_SCRIPTS) $(ECO_SDC))
+	$(call eco_time,func)
+
+$(ECO_REPORTS)/eco_%_shift.txt: $(ECO_RESULTS)/eco_%.odb $(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef \
+  $(call eco_stamp,time,flow/eco_time.tcl $(ECO_SCRIPTS) $(ECO_SDC))
+	$(call eco_time,shift)
+
+eco-round-0: $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/eco_0_$(mode).txt)
+	@$(foreach mode,$(ECO_MODES),echo "base, $(mode)"; sed -n '3,6p' $(ECO_REPORTS)/eco_0_$(mode).txt;)
+
+# eco_round N PREVIOUS, where ECO_CLOCK_RESIZE_N lists the clock buffers that round N resizes in place,
+# as "instance master" pairs
+define eco_round
+$(ECO_RESULTS)/eco_$(1).odb: $(ECO_RESULTS)/eco_$(2).odb $(ECO_RESULTS)/eco_$(2)_slow.spef $(ECO_RESULTS)/eco_$(2)_fast.spef $(ECO_BASE_DB) \
+  $(call eco_stamp,round_$(1),flow/eco_round.tcl $(ECO_SCRIPTS) $(ECO_SDC),$(ECO_SETTINGS) $(ECO_CLOCK_RESIZE_$(1)))
+	$$(call eco_openroad,eco_$(1),ECO_ROUND=$(1) ECO_BASE=$(ECO_BASE_DB) ECO_INPUT=$(ECO_RESULTS)/eco_$(2).odb \
+	  ECO_SPEF_SLOW=$(ECO_RESULTS)/eco_$(2)_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/eco_$(2)_fast.spef \
+	  ECO_SDC=constraints/nandina_slic_eco_flow.sdc ECO_OUTPUT=$$@ ECO_REPORT=$(ECO_REPORTS)/eco_$(1).txt \
+	  $$(ECO_SETTINGS) ECO_CLOCK_RESIZE="$$(ECO_CLOCK_RESIZE_$(1))",flow/eco_round.tcl)
+
+eco-round-$(1): eco-round-$(2) $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/eco_$(1)_$(mode).txt)
+	@sed -n '/^after repair/,$$$$p' $(ECO_REPORTS)/eco_$(1).txt
+	@$(foreach mode,$(ECO_MODES),echo "round $(1), $(mode)"; sed -n '3,6p' $(ECO_REPORTS)/eco_$(1)_$(mode).txt;)
+endef
+$(foreach n,$(ECO_NUMBERS),$(eval $(call eco_round,$(n),$(word $(n),0 $(ECO_NUMBERS)))))
+
+# the last round's database, written out as the base flow's finish does
+$(ECO_RESULTS)/6_final.odb: $(ECO_LAST) $(call eco_stamp,finish,flow/eco_finish.tcl flow/setup.tcl flow/report.tcl)
+	$(call eco_openroad,6_final,ECO_INPUT=$<,flow/eco_finish.tcl)
+
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@echo "6_final: klayout def2stream"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/sg13g2.lyt --output $(ECO_RESULTS)/klayout.lyt \
+	  --lef-files $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --reference-dir $(ECO_RESULTS) --map-files $(ECO_PLATFORM)/sg13g2.map
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=nandina_slic -rd in_def=$(ECO_RESULTS)/6_final.def \
+	  -rd in_files="$(ECO_PLATFORM)/gds/sg13g2_stdcell.gds $(ECO_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd layer_map=$(ECO_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/6_final_gds.log 2>&1 || \
+	  { tail -40 $(ECO_LOGS)/6_final_gds.log; echo "6_final failed, log in $(ECO_LOGS)/6_final_gds.log"; exit 1; }
+
+# the clock tree may differ from the base's only in the sizes of its buffers
+eco-clock-tree: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_LOGS)
+	@CLOCK_TREE_BASE=$(ECO_BASE_DB) CLOCK_TREE_DB=$< openroad -no_splash -exit -threads $(NUM_CORES) flow/check_clock_tree.tcl \
+	  > $(ECO_LOGS)/check_clock_tree.log 2>&1; status=$$?; grep -v "^\[INFO" $(ECO_LOGS)/check_clock_tree.log; exit $$status
+
+eco-finish: eco-round-$(ECO_ROUNDS) $(ECO_RESULTS)/6_final.gds eco-clock-tree
