@@ -14,7 +14,11 @@ set keepout [keepout_box]
 if {[llength $keepout]} {
   puts $handle "keepout - $keepout"
 }
+# fillers and decaps would cover the gaps between units, so they are left out
 foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
   set label [expr {$kind eq "macro" ? [$inst getOrient] : [unit_of [$inst getName]]}]
