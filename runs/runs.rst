@@ -76,3 +76,23 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - 1,017,543 (49,909 cells)
+   * - :doc:`r06_closure`, trial B routed block
+     - not committed (017e9e5 without kept step registers)
+     - 16
+     - detailed route, own extraction
+     - -0.349
+     - -0.56
+     - -0.736
+     - 0
+     - 0 (router)
+     - not measured
+   * - :doc:`r06_closure`, closing run
+     - 017e9e5
+     - 16
+     - GDS, whole sign-off
+     - +0.248
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,074,526 (51,505 cells)

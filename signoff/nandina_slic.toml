@@ -51,3 +51,20 @@ workload = "test=workload"
 # the release run leaves the extra rules out at this size, and they take over an hour on this die
 [decks]
 extra_rules = false
+
+# hand-off views small enough to commit, held to the views that make handoff builds from the final database
+[[rebuilt]]
+committed = "handoff/nandina_slic.lef"
+built = "build/handoff/nandina_slic.lef"
+
+[[rebuilt]]
+committed = "handoff/nandina_slic_*.lib"
+built = "build/handoff/nandina_slic_*.lib"
+
+[[rebuilt]]
+committed = "handoff/nandina_slic.sdc"
+built = "build/handoff/nandina_slic.sdc"
+
+[[rebuilt]]
+committed = "handoff/nandina_slic_pins.csv"
+built = "build/handoff/nandina_slic_pins.csv"

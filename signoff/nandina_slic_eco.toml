@@ -64,7 +64,7 @@ to = ["cfg_out"]
 reason = "the transfer set is held from the fabric request until the acknowledge returns, and the core captures it through a clock gate enabled by the synchronized request"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=8.138"
 
 # the release run leaves the extra rules out at this size, and they take over an hour on this die
 [decks]

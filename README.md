@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-Figures are from the whole sign-off run recorded in `runs/r05_second_signoff.rst` (`runs/signoff.csv`), on the layout that the flow of commit a3aa3eb builds, unless a row names another run. The block is not signed off: the verdict is SIGNOFF OPEN with setup, hold, slew, clock and antenna items in `signoff/pending`.
+Figures are from the whole sign-off run of the closing run recorded in `runs/r06_closure.rst` (`runs/signoff.csv`), on the layout that the flow of commit 017e9e5 builds, unless a row names another run. The base revision is not signed off: the verdict is SIGNOFF OPEN, 27 checks passed, with one clock item and one electrical item in `signoff/pending`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -17,45 +17,58 @@ Figures are from the whole sign-off run recorded in `runs/r05_second_signoff.rst
 | testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim passes on the synthesized and the final netlist | whole sign-off run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | whole sign-off run |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | whole sign-off run |
-| size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 35,694 cells at `WINDOW_CHIPS` = 16 (40,820 at 20) | runs/r01_first_synthesis.rst |
-| outline | 3:2 at 54% starting utilization | 2344.7 x 1563.1 um, 54.1% | runs/r02_placement.rst, floorplan check |
-| setup at 119.04 MHz, slow corner | WNS >= 0 | -2.872 ns, 522 of 21,029 endpoints | whole sign-off run |
-| hold, every corner | no violation | -0.331 ns slow, -0.165 ns fast, 105 endpoints at the fast corner | whole sign-off run |
-| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.605 ns on one register, 195 ps on 21 pins; register skew 0.51 ns slow, 0.35 ns fast (placement estimate) | whole sign-off run, runs/r03_clock_tree_route.rst |
-| slew, capacitance, fanout | Liberty and SDC limits | 402 slew and 31 capacitance pins over, fanout clean | whole sign-off run |
-| static IR drop | within 3% per rail | 0.15% (1.86 mV) | whole sign-off run |
-| power on the workload | reported | 43.7 mW (clock 12.7 mW, SRAMs 3.0 mW) | whole sign-off run |
+| size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 36,033 cells at `WINDOW_CHIPS` = 16 (35,694 at RTL freeze, 40,820 at 20) | whole sign-off run, runs/r01_first_synthesis.rst |
+| outline | 3:2 at 54% starting utilization, fixed at RTL freeze | 2344.7 x 1563.1 um, 3,665,063 um2 | whole sign-off run (goal on `die_area_um2`) |
+| setup at 119.04 MHz, slow corner | WNS >= 0 | +0.248 ns | whole sign-off run |
+| hold, every corner | no violation | +0.030 ns fast, +0.066 ns typical, +0.087 ns slow | whole sign-off run |
+| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.590 ns on 2 of 152 port registers at the slow corner; pin slew 82 ps | whole sign-off run |
+| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout clean; one SRAM output at 66.8 fF against 64 fF | whole sign-off run |
+| static IR drop | within 3% per rail | 0.19% (2.28 mV) | whole sign-off run |
+| power on the workload | reported | 47.8 mW (clock 16.4 mW, SRAMs 3.0 mW) | whole sign-off run |
 | DRC, LVS, routing | clean | clean (main rules; extra rules and density not run) | whole sign-off run |
-| antenna | clean | 38 nets over the ratio of 200 | whole sign-off run |
-| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist | `make scan-shift`, `make four-state` |
-| 122.88 MHz by ECO | signed off, at most 3% of instances touched | not started | |
+| antenna | clean | clean | whole sign-off run |
+| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist (10,038 scan flops on 8 chains) | `make scan-shift`, `make four-state` |
+| 122.88 MHz by ECO | signed off, at most 3% of instances touched | see "Late change" | runs/r06_closure.rst |
 
 ## Status
 
-RTL freeze: the RTL is frozen as of commit 1e3cfff at `WINDOW_CHIPS` = 16, with 35,694 synthesized cells and the outline 2344.7 x 1563.1 um that 3:2 and 54% starting utilization give (the plan, section "RTL freeze", has the derivation). An RTL change from here on needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as of commit 1e3cfff at `WINDOW_CHIPS` = 16, with the outline 2344.7 x 1563.1 um that 3:2 and 54% starting utilization give (the plan, section "RTL freeze", has the derivation). One synthesis change followed it, with the RTL unchanged: the per-slice copies of the filter's step count are kept apart (36,033 cells). The outline is fixed in the floorplan script.
 
 Closed:
 - specification, interface, word lengths, review table and integration notes in `doc/`;
 - reference model and generated cases;
 - full-size RTL of every unit with all twelve SRAMs;
 - testbench of twelve runs, passing on RTL and netlists, with coverage and mutants above their bars, all in CI;
-- constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree, global and detailed routing with no overflow or router violation, and a closing stage;
-- DRC and LVS clean, IR drop and power measured, equivalence, crossings and structure passing;
-- scan shift simulation through all eight chains and the four-state reset simulation, each seen to fail once on a bad input.
+- constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree, wire estimates fitted to the kit's extraction, repair on the global routes, detailed routing with no overflow or router violation, and closing rounds judged on per-corner extraction;
+- setup, hold, slew, fanout, antenna, clock-pin slew, DRC, LVS, routing, IR drop, power, equivalence, crossings, structure and the outline goal passing at sign-off;
+- scan shift simulation through all eight chains and the four-state reset simulation, each seen to fail once on a bad input;
+- hand-off views of the base (GDS, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner, SDC, pin table), the small ones committed in `handoff/` and held to a fresh build by the sign-off.
 
 Open (each in `signoff/pending`):
-- setup (-2.872 ns) and hold (-0.331 ns), slew and capacitance on the routed block: the closing stage's repair judges the nets it changes by placement estimates, so the sign-off still finds misses;
-- one port register 0.605 ns after the clock's mean arrival and 21 clock pins over 150 ps of slew;
-- 38 antenna violations on nets that the closing stage rerouted;
-- the 122.88 MHz revision.
+- one SRAM output, `u_chip_buffer/bank[0].u_sram.u_macro/A_DOUT[62]`, at 66.8 fF against 64 fF; the detailed route lengthened its capture net past the global route's 20% margin, and the designed fix (a buffer at each SRAM output) needs a new placement;
+- two port registers (`u_cdc/_448_` and one more) 0.590 ns after the clock's mean arrival at the slow corner, against 0.5 ns;
+- the late-change revision carries both items from its frozen base, and its hand-off views are not built.
 
 Known points:
-- The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 15% above it at the smallest accepted window.
-- The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and without metal density.
+- The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 16% above it at the smallest accepted window.
+- The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells), without metal density, and without the stricter antenna deck for nets across the macro edges.
+- The closing rounds report no rerouted nets, because the nets of the changed cells have no wires left when the script reaches them; the detailed route connects them again, and LVS passes.
 - The overrun check runs at the chip boundary where the filter starts a chip, about 18 cycles before its ring read. At the specified receive rates this is safe. A writer that sent a chip every two cycles could overwrite a chip between its check and its read.
 - One mutant of the filter's correction-register clock enable changes `clean_data` only while `clean_valid` is low, which the interface leaves free, so no port-level test can catch it.
 - The testbench's fabric-reset run cannot tell the old configuration set from the new one, since both give the same output in the case used. It shows that the set is never a mix.
 - The scan shift simulation checks shifting only, with a clock-to-output delay of 0.1 ns on the flops and no other delays, and toggles `scan_en` but not `test_mode`. A registered `scan_en` would not be caught by the toggles alone; the netlist trace shows that every SCE pin reaches the port through buffers only.
+
+## Late change
+
+The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the routed base of the closing run, which is not signed off, so it carries the base's two open items. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`.
+
+| round | setup WNS, slow (func) | hold WNS slow / fast | failing endpoints | instances touched (this round, since base) | share of the base's 51,505 |
+| --- | --- | --- | --- | --- | --- |
+| 0, frozen base at 8.1380 ns | -0.015 ns | +0.087 / +0.030 ns | 1 | 0, 0 | 0 |
+| 1 | +0.025 ns | +0.087 / +0.030 ns | 0 | 1 resized (and so moved), 1 | 0.00002 |
+| 2 | +0.025 ns | +0.087 / +0.030 ns | 0 | 0, 1 | 0.00002 |
+
+The clock-tree check finds the tree unchanged, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row.
 
 ## Layout of the repository
 
@@ -67,7 +80,8 @@ Known points:
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | Yosys and OpenROAD scripts by stage, driven by `flow/flow.mk` |
-| `signoff/` | sign-off configuration and its locked limits |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `handoff/` | the small hand-off views of the base (LEF, Liberty, SDC, pin table), generated by `make handoff` and held to a fresh build by the sign-off |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools and commands
@@ -81,5 +95,8 @@ The project needs the `signoff` command (the sign-off, installed on the machine)
 | `make bench` | the testbench through the sign-off command |
 | `make synth`, `floorplan`, `place`, `clock-tree`, `cts`, `global-route`, `route`, `close`, `finish` | one flow stage each, a database saved after each |
 | `make scan-shift`, `four-state` | the scan shift and four-state simulations of the final netlist (`make scan-shift-broken` runs the first on a copy with one chain broken, and must fail) |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make signoff` | every stage from a clean checkout to GDS, the scan shift and four-state simulations, then the whole sign-off run |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC and the pin table |
+| `make eco-finish` | the late-change ECO rounds on the routed base (`ECO_ROUNDS`, default 2), each judged on its own extraction, then the final database, GDS and the clock-tree topology check |
+| `make evidence EVIDENCE=DIR` | report excerpts and the two layout pictures of a finished flow and sign-off run, for a run record |
+| `make signoff` | every stage from a clean checkout to GDS, the scan shift and four-state simulations, the hand-off views and the whole sign-off run of the base (`make signoff-base`), then the ECO rounds and the late change's sign-off run (`make signoff-eco`) |
+| `make release` | `make signoff`, then `signoff run --release` for both configurations |
