@@ -202,4 +202,4 @@ Late change
 
 The ECO rounds ran on the routed base of the closing run, which is not signed off, so the late change carries its two open items. At 8.1380 ns the frozen base missed one endpoint by 0.015 ns in the func mode. Round 1 resized one cell (legalization moved it too) and rerouted 2 nets, after which setup read +0.025 ns at the slow corner and hold +0.087 ns slow and +0.030 ns fast on the round's own extraction. Round 2 found nothing to repair. The touched share is 3.9e-5 of the base's 51,505 instances, the clock-tree check found the tree unchanged, and the pin table of the final DEF matches the base's.
 
-The whole late-change sign-off run ended SIGNOFF FAIL: setup, hold, frozen, equivalence, DRC, LVS, routing, antenna and the goals on ``period_ns`` and the touched share passed, clocks and electrical stayed open with the base's items, and power and IR drop could not run because the workload string lacked its plus signs (``test=workload period_ns=8.138``). The string is corrected to ``+test=workload +period_ns=8.138``; a run of those two checks was started at the end of the session and its result is not in this record. The late change's hand-off views are not built.
+The whole late-change sign-off run ended SIGNOFF FAIL: setup, hold, frozen, equivalence, DRC, LVS, routing, antenna and the goals on ``period_ns`` and the touched share passed, clocks and electrical stayed open with the base's items, and power and IR drop could not run because the workload string lacked its plus signs (``test=workload period_ns=8.138``). The string is corrected to ``+test=workload +period_ns=8.138``, and a run of those two checks alone (``--only power,ir --record``) passed them. With the base's two items open and the whole run not repeated after the fix, the late change is not signed off. The late change's hand-off views are not built.

@@ -23,6 +23,7 @@ nandina_slic_eco,exceptions,12
 nandina_slic_eco,hold_slack_ns,0.030439
 nandina_slic_eco,max_delays_ns,48.138
 nandina_slic_eco,period_ns,8.138
+nandina_slic_eco,power_mw,49.3436
 nandina_slic_eco,setup_slack_ns,0.025292
 nandina_slic_eco,synth_cells,36033
 nandina_slic_eco,timed_endpoints,42540
