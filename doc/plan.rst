@@ -449,6 +449,8 @@ Clock tree
 
 The core tree starts at the ``core_clk`` pin in the north. A root buffer beside the pin drives a trunk down the logic column, which feeds a level buffer at the height of each channel and one at the south band. Each level buffer drives a branch buffer beside the trunk for the column rows at its height and one at the middle of its channel for the channel's cells, and one buffer for each pair of macros that face the channel. The band has a channel branch only. The tree builder grows the tree below each branch and below each clock gate, with leaves of at most eight sinks (the fanout limit of the kit's Liberty) and repeaters every 300 um. It leaves the small trees below clock gates unclustered, with leaves up to 800 um across, which break the clock-pin transition limit of 150 ps at the typical corner. Before the balance, the sinks of each leaf that spans more than 120 um with its driver are therefore grouped by place within 60 um, and each group gets a leaf buffer of its own. The registers of the west strip, which hold the ``rx_*`` and ``sym_*`` port registers, get a branch buffer of their own in the strip at the height of each channel, because the channel branch fed them over 2.5 mm of wire, 1.1 ns after the mean. The tree is not edited after the balance. Clock wires run on Metal2 to Metal5 (section "Wire estimates").
 
+A clock gate hangs on the branch of its registers. Before the tree is built, each clock gate of ``core_clk`` whose registers lie in the regions of several branches gets a copy for each further region, with the same enable and test enable, and each gate is put at the middle of its registers. In the closing run before this rule, the capture gate of the clock crossing fed 191 registers in the south band and in channel C1 from the channel's branch; its tree crossed the first macro row twice, the routed leaf nets ran to four times their span, and a scan-chain head in the band was clocked 0.59 ns after the mean at sign-off, while the placement estimate had put it within 0.14 ns. The copies (40 at ``WINDOW_CHIPS`` = 16) keep every gated tree inside one region, so that the estimate that the balance uses sees no detour. The flow's clock report counts the scan-chain heads and tails among the port registers, as the sign-off does.
+
 The subtrees that the tree builder grows differ in depth. The branches differ by up to 0.9 ns, and within a branch the registers behind clock gates arrive up to 0.5 ns after the ungated ones. The clock-tree script therefore balances the tree with delay buffers in two steps. Inside each branch, delay goes ahead of the topmost gate-free buffers and ahead of the clock gates whose registers are early, up to the latest group of that branch. Then delay goes ahead of each early branch, up to the latest branch. Each step runs in rounds, because the delay of one stage is only an estimate (0.1 ns), and the registers are timed again after each round.
 
 The clock pin of each macro must not arrive later than its capture flops. A macro clock that leads adds its lead to the margin of the read path, and hold stays safe while the lead is well below the macro's clock-to-output of 2.35 ns at the fast corner. The macro buffers are therefore balanced to a lead of 0.3 ns on the mean arrival at the registers.
@@ -503,7 +505,7 @@ The kit flow's values put Metal5 at less than half of its extracted capacitance,
 Repair
 ~~~~~~
 
-Repair works to a transition of 1 ns on every net, well inside the library's 2.5 ns, because long nets in the column with transitions of 1.5 to 2.6 ns cost up to 1 ns a stage once routed. The shared address, write-data and enable nets of the macros are buffered by design before repair. Each group of macro pins within 250 um, which is the pair of macros that face each other across a channel, gets a buffer of its own in the channel, so that repair buffers only the trunk from the driver to the channel. The SRAM inputs allow 0.595 ns of transition.
+Repair works to a transition of 1 ns on every net, well inside the library's 2.5 ns, because long nets in the column with transitions of 1.5 to 2.6 ns cost up to 1 ns a stage once routed. The shared address, write-data and enable nets of the macros are buffered by design before repair. Each group of macro pins within 250 um, which is the pair of macros that face each other across a channel, gets a buffer of its own in the channel, so that repair buffers only the trunk from the driver to the channel. The SRAM inputs allow 0.595 ns of transition. Each SRAM read-data output whose capture register lies more than 100 um from the pin drives it through an ``sg13g2_buf_4`` placed at the pin (108 of the 768 outputs at ``WINDOW_CHIPS`` = 16). The macro's output allows 64 fF, and a capture net of 200 um reached 66.8 fF once detailed routing had lengthened it past the 20% margin of repair at global route; the buffer carries the wire instead. By the Liberty view the macro's clock-to-output falls by about 0.1 ns from 50 fF to 3 fF, about what the buffer adds, and the read paths kept 0.86 ns or more at global route in the run that introduced the buffers.
 
 Setup is repaired with the late change's margin of 0.26 ns after the tree and again on the global routes. On the global routes, electrical repair keeps a fifth of each transition and capacitance limit in hand for the detailed routes, since an SRAM output that met its 64 fF there extracted at 67 fF. Each repair on the global routes is followed by a full global route, because an incremental route after repair passed on an overflow. A full route stops the stage on any overflow. Hold is repaired at both corners with a margin of 0.03 ns. The delay cells (``sg13g2_dlygate4sd*``) serve hold repair only and are barred from synthesis, electrical repair and setup repair.
 

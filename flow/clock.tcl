@@ -45,8 +45,6 @@ lassign [dict get $regions strip] strip_x0 strip_y0 strip_x1
 set field_west [ord::dbu_to_microns $strip_x1]
 set strip_x [ord::dbu_to_microns [expr {($strip_x0 + $strip_x1) / 2}]]
 
-set loads [$root_net getITerms]
-
 set root_buffer [new_buffer clock_root sg13g2_buf_16 $trunk_x [expr {[ord::dbu_to_microns $column_y1] - 8}]]
 set trunk_net [new_clock_net clock_trunk]
 [$root_buffer findITerm A] connect $root_net
@@ -89,6 +87,86 @@ proc level_of {y levels level_y} {
   return $best
 }
 
+# the branch whose region holds a point: the band, or the level nearest in the column, the strip or the macro field
+proc branch_of {x y} {
+  global regions levels level_y field_east field_west
+  lassign [dict get $regions band] band_x0 band_y0 band_x1 band_y1
+  if {$y < [ord::dbu_to_microns $band_y1] && $x < [ord::dbu_to_microns $band_x1]} {
+    return {band west}
+  } elseif {$x >= $field_east} {
+    return [list [level_of $y $levels $level_y] column]
+  } elseif {$x < $field_west} {
+    return [list [level_of $y {C3 C2 C1} $level_y] strip]
+  }
+  return [list [level_of $y $levels $level_y] west]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a clock gate whose registers lie in the regions of several branches gets a copy for each further region, with the
+# same enable and test enable, so that no gated tree crosses a macro row: in the closing run the capture gate of the
+# crossing unit fed registers in the band and in channel C1 from one branch, and the routed detour round the macro row
+# put a scan-chain head 0.59 ns after the clock's mean arrival; each gate then stands at the middle of its registers
+# and hangs on the branch of their region
+set gate_branches {}
+set gate_copies 0
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match *gcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach sink [$gated getITerms] {
+    if {[$sink getInst] ne $gate} {
+      lassign [inst_center [$sink getInst]] x y
+      dict lappend groups [branch_of $x $y] [list $sink $x $y]
+    }
+  }
+  set keys [lsort -command {apply {{a b} {
+    upvar 1 groups groups
+    expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+  }}} [dict keys $groups]]
+  set copy 0
+  foreach key $keys {
+    set members [dict get $groups $key]
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1] / [llength $members]}]
+      set y [expr {$y + [lindex $member 2] / [llength $members]}]
+    }
+    if {$copy == 0} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$copy"]
+      foreach pin {GATE SCE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$target findITerm CLK] connect $root_net
+      set copy_net [new_clock_net "[$gated getName]_region$copy"]
+      [$target findITerm GCLK] connect $copy_net
+      foreach member $members {
+        move_load [lindex $member 0] $copy_net
+      }
+      incr gate_copies
+    }
+    $target setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $target setPlacementStatus PLACED
+    dict set gate_branches [$target getName] $key
+    incr copy
+  }
+}
+utl::info FLW 305 "$gate_copies clock gate copies for registers in the region of a further branch"
+
+set loads [lmap iterm [$root_net getITerms] {expr {[$iterm getInst] eq $root_buffer ? [continue] : $iterm}}]
 set macro_groups {}
 foreach iterm $loads {
   set inst [$iterm getInst]
@@ -101,16 +179,12 @@ foreach iterm $loads {
     dict lappend macro_groups ${channel}_$column $iterm
     continue
   }
-  lassign [dict get $regions band] band_x0 band_y0 band_x1 band_y1
-  if {$y < [ord::dbu_to_microns $band_y1] && $x < [ord::dbu_to_microns $band_x1]} {
-    move_load $iterm [dict get $branch_nets band west]
-  } elseif {$x >= $field_east} {
-    move_load $iterm [dict get $branch_nets [level_of $y $levels $level_y] column]
-  } elseif {$x < $field_west} {
-    move_load $iterm [dict get $branch_nets [level_of $y {C3 C2 C1} $level_y] strip]
+  if {[dict exists $gate_branches [$inst getName]]} {
+    set key [dict get $gate_branches [$inst getName]]
   } else {
-    move_load $iterm [dict get $branch_nets [level_of $y $levels $level_y] west]
+    set key [branch_of $x $y]
   }
+  move_load $iterm [dict get $branch_nets {*}$key]
 }
 # a branch that took no sink is removed again
 dict for {level sides} $branch_nets {

@@ -29,21 +29,17 @@ proc statistics {values} {
   return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
 }
 
-# registers that an input port reaches, or that reach an output port, without clocks, resets and test ports
+# registers that an input port reaches, or that reach an output port, without clocks, resets and the scan and test
+# enables; the scan chains' heads and tails count, as they do at sign-off, where a chain head came 0.59 ns late
 proc port_registers {clock_name} {
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {![regexp {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_en|test_mode|scan_in.*)$} $name]} {
+    if {![regexp {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_en|test_mode)$} $name]} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set registers {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     dict set registers [file dirname [get_full_name [get_property $path endpoint]]] 1

@@ -89,6 +89,72 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/close_${round}_drc.rpt -verbose 1
 
+# the kit's antenna rule counts no diode, so a net that the diodes leave over the ratio, such as a clock gate's enable
+# wire of 400 um on Metal2 in the first run with copied gates, gets a buffer beside each gate pin that breaks the rule,
+# and only the new buffer moves in legalization
+proc buffer_antenna_pins {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set net ""
+  set pin ""
+  set pins {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin $net
+    }
+  }
+  close $handle
+  if {![dict size $pins]} {
+    utl::error FLW 603 "$report has violations but no pin could be read from it"
+  }
+  remove_fillers
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set added 0
+  dict for {pin net_name} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 604 "antenna pin $pin or net $net_name is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set name antenna_buffer_[incr added]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  utl::info FLW 602 "$added antenna buffers beside gate pins that the diodes left over the ratio"
+  set handle [open $::reports/close_changes.txt a]
+  puts $handle "round $::round: $added antenna buffers"
+  close $handle
+}
+
 # antennas on the rerouted nets, with the clock nets free again so that diodes can go on them too
 if {[check_antennas -report_file $reports/antenna_close_${round}.rpt]} {
   remove_fillers
@@ -96,7 +162,11 @@ if {[check_antennas -report_file $reports/antenna_close_${round}.rpt]} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/close_${round}_antenna_drc.rpt -verbose 1
-  check_antennas -report_file $reports/antenna_close_${round}_final.rpt
+  if {[check_antennas -report_file $reports/antenna_close_${round}_final.rpt]} {
+    buffer_antenna_pins $reports/antenna_close_${round}_final.rpt
+    detailed_route -output_drc $reports/close_${round}_antenna_buffer_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna_close_${round}_buffered.rpt
+  }
 }
 
 save_stage $::env(CLOSE_OUTPUT)

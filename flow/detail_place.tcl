@@ -69,6 +69,49 @@ proc buffer_macro_nets {pair_span} {
 buffer_macro_nets 250
 global_connect
 
+# a read-data output drives its capture register through a buffer at the pin wherever a load lies further than the
+# span from it, since the macro's own output limit of 64 fF leaves no room for the lengthening that detailed routing
+# gives a net of 200 um (one such net read 66.8 fF in the closing run), and the buffer carries the wire instead
+proc buffer_macro_outputs {output_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set span [ord::microns_to_dbu $output_span]
+  set outputs 0
+  set added 0
+  foreach macro [macros] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr outputs
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set reach 0
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lassign [$load getAvgXY] found x y
+          set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+      }
+      if {$reach <= $span} {
+        continue
+      }
+      set buffer_name macro_output_buffer_[incr added]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block ${buffer_name}_in]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+    }
+  }
+  utl::info FLW 403 "$added of $outputs macro outputs with a load beyond $output_span um driven through a buffer at the pin"
+}
+buffer_macro_outputs 100
+global_connect
+
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports
