@@ -23,8 +23,9 @@ include flow/flow.mk
 include flow/gate.mk
 include flow/eco.mk
 include flow/evidence.mk
+include flow/extra.mk
 
-ci: model-check
+ci: model-check marker-summary-selftest
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
@@ -38,7 +39,7 @@ signoff-base: finish
 
 # the late change starts from the base that the run above signed off
 signoff-eco:
-	$(MAKE) eco-finish
+	$(MAKE) eco-finish eco-handoff
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 release: signoff

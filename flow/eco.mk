@@ -42,7 +42,7 @@ define eco_openroad
 	  { tail -40 $(ECO_LOGS)/$(1).log; echo "$(1) failed, log in $(ECO_LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: eco-finish eco-clock-tree $(addprefix eco-round-,0 $(ECO_NUMBERS))
+.PHONY: eco-finish eco-clock-tree eco-handoff $(addprefix eco-round-,0 $(ECO_NUMBERS))
 .PRECIOUS: $(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef
 
 # round 0 is the signed-off base
@@ -112,3 +112,24 @@ eco-clock-tree: $(ECO_RESULTS)/6_final.odb
 	  > $(ECO_LOGS)/check_clock_tree.log 2>&1; status=$$?; grep -v "^\[INFO" $(ECO_LOGS)/check_clock_tree.log; exit $$status
 
 eco-finish: eco-round-$(ECO_ROUNDS) $(ECO_RESULTS)/6_final.gds eco-clock-tree
+
+# hand-off views of the late-change revision, as the base's: the same script on the final ECO database with the
+# late change's constraints, and the pin table compared with the base's, which the two revisions share
+ECO_HANDOFF := build/handoff_eco
+eco-handoff: $(ECO_HANDOFF)/nandina_slic_pins.csv
+
+$(ECO_HANDOFF)/nandina_slic_pins.csv: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb flow/handoff.tcl flow/pin_table.py \
+  build/handoff/nandina_slic_pins.csv
+	@mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
+	@for corner in slow fast; do \
+	  echo "eco handoff: $$corner"; \
+	  HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	    HANDOFF_SDC=constraints/nandina_slic_eco_func.sdc \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl > $(ECO_LOGS)/handoff_$$corner.log 2>&1 || \
+	    { tail -20 $(ECO_LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/nandina_slic.gds
+	@python3 flow/pin_table.py $(ECO_RESULTS)/6_final.def --sdc constraints/nandina_slic_func.sdc -o $(ECO_HANDOFF)/compare_pins.csv
+	@python3 flow/pin_table.py $(ECO_HANDOFF)/compare_pins.csv --compare build/handoff/nandina_slic_pins.csv
+	@mv $(ECO_HANDOFF)/compare_pins.csv $@
+	@ls $(ECO_HANDOFF)

@@ -4,6 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+# the revision's functional constraints: the base's, or the late change's at 8.1380 ns
+set mode_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/nandina_slic_func.sdc"}]
 set_thread_count $::env(NUM_CORES)
 
 # one corner a session, so that each timing view holds only its own corner's delays
@@ -38,7 +40,7 @@ read_spef $spef
 
 # the top's tree drives the clock pins, so the view counts no driving cell into the clock arcs
 set ::clock_tree_built 1
-read_sdc constraints/nandina_slic_func.sdc
+read_sdc $mode_sdc
 set_drive 0 [get_ports {core_clk fab_clk}]
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 

@@ -69,3 +69,20 @@ workload = "+test=workload +period_ns=8.138"
 # the release run leaves the extra rules out at this size, and they take over an hour on this die
 [decks]
 extra_rules = false
+
+# hand-off views of this revision, committed beside the base's and held to the views that make eco-handoff builds
+[[rebuilt]]
+committed = "handoff/eco/nandina_slic.lef"
+built = "build/handoff_eco/nandina_slic.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/nandina_slic_*.lib"
+built = "build/handoff_eco/nandina_slic_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/nandina_slic.sdc"
+built = "build/handoff_eco/nandina_slic.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco/nandina_slic_pins.csv"
+built = "build/handoff_eco/nandina_slic_pins.csv"
