@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the closing run recorded in `runs/r06_closure.rst` (`runs/signoff.csv`), on the layout that the flow of commit 017e9e5 builds, unless a row names another run. The base revision is not signed off: the verdict is SIGNOFF OPEN, 27 checks passed, with one clock item and one electrical item in `signoff/pending`.
+Figures are from the whole sign-off runs recorded in `runs/r07_closure_signoff.rst` (`runs/signoff.csv`), on the layout that the flow of the commit that adds that record builds, unless a row names another run. The base revision ends **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record not applicable) and the 122.88 MHz revision ends **SIGNOFF PASS** (31 passed). `signoff/pending` is empty. The release run from a clean checkout (`make release`) has not been run; see "Open".
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -19,16 +19,17 @@ Figures are from the whole sign-off run of the closing run recorded in `runs/r06
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | whole sign-off run |
 | size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 36,033 cells at `WINDOW_CHIPS` = 16 (35,694 at RTL freeze, 40,820 at 20) | whole sign-off run, runs/r01_first_synthesis.rst |
 | outline | 3:2 at 54% starting utilization, fixed at RTL freeze | 2344.7 x 1563.1 um, 3,665,063 um2 | whole sign-off run (goal on `die_area_um2`) |
-| setup at 119.04 MHz, slow corner | WNS >= 0 | +0.248 ns | whole sign-off run |
-| hold, every corner | no violation | +0.030 ns fast, +0.066 ns typical, +0.087 ns slow | whole sign-off run |
-| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.590 ns on 2 of 152 port registers at the slow corner; pin slew 82 ps | whole sign-off run |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout clean; one SRAM output at 66.8 fF against 64 fF | whole sign-off run |
-| static IR drop | within 3% per rail | 0.19% (2.28 mV) | whole sign-off run |
-| power on the workload | reported | 47.8 mW (clock 16.4 mW, SRAMs 3.0 mW) | whole sign-off run |
-| DRC, LVS, routing | clean | clean (main rules; extra rules and density not run) | whole sign-off run |
-| antenna | clean | clean | whole sign-off run |
+| setup at 119.04 MHz, slow corner | WNS >= 0 | +0.266 ns | whole sign-off run, base |
+| setup at 122.88 MHz, slow corner | WNS >= 0 | +0.003 ns | whole sign-off run, late change |
+| hold, every corner | no violation | +0.032 ns fast, +0.063 ns typical, +0.107 ns slow (both revisions) | whole sign-off runs |
+| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.390 ns; pin slew 81 ps | whole sign-off runs |
+| slew, capacitance, fanout | Liberty and SDC limits | clean | whole sign-off runs |
+| static IR drop | within 3% per rail | 0.18% (2.12 mV base, 2.19 mV late change) | whole sign-off runs |
+| power on the workload | reported | 48.4 mW at 119.04 MHz, 50.0 mW at 122.88 MHz (clock 17.0 and 17.6 mW) | whole sign-off runs |
+| DRC, LVS, routing | clean | clean (main rules; the extra rules are not run) | whole sign-off runs |
+| antenna | clean | clean | whole sign-off runs |
 | scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist (10,038 scan flops on 8 chains) | `make scan-shift`, `make four-state` |
-| 122.88 MHz by ECO | signed off, at most 3% of instances touched | see "Late change" | runs/r06_closure.rst |
+| 122.88 MHz by ECO | signed off, at most 3% of instances touched | signed off with 0 instances touched | see "Late change" |
 
 ## Status
 
@@ -39,19 +40,23 @@ Closed:
 - reference model and generated cases;
 - full-size RTL of every unit with all twelve SRAMs;
 - testbench of twelve runs, passing on RTL and netlists, with coverage and mutants above their bars, all in CI;
-- constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree, wire estimates fitted to the kit's extraction, repair on the global routes, detailed routing with no overflow or router violation, and closing rounds judged on per-corner extraction;
-- setup, hold, slew, fanout, antenna, clock-pin slew, DRC, LVS, routing, IR drop, power, equivalence, crossings, structure and the outline goal passing at sign-off;
+- constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree with clock gates copied per branch region, buffers at the SRAM read outputs, wire estimates fitted to the kit's extraction, repair on the global routes, detailed routing with no overflow or router violation, and closing rounds judged on per-corner extraction with antenna buffers where diodes do not serve;
+- the base revision signed off at 119.04 MHz, and the late-change revision signed off at 122.88 MHz from the frozen base;
 - scan shift simulation through all eight chains and the four-state reset simulation, each seen to fail once on a bad input;
-- hand-off views of the base (GDS, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner, SDC, pin table), the small ones committed in `handoff/` and held to a fresh build by the sign-off.
+- hand-off views of both revisions (GDS, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner, SDC, pin table), the small ones committed in `handoff/` and `handoff/eco/` and held to a fresh build by each sign-off; the two pin tables match row for row.
 
-Open (each in `signoff/pending`):
-- one SRAM output, `u_chip_buffer/bank[0].u_sram.u_macro/A_DOUT[62]`, at 66.8 fF against 64 fF; the detailed route lengthened its capture net past the global route's 20% margin, and the designed fix (a buffer at each SRAM output) needs a new placement;
-- two port registers (`u_cdc/_448_` and one more) 0.590 ns after the clock's mean arrival at the slow corner, against 0.5 ns;
-- the late-change revision carries both items from its frozen base, and its hand-off views are not built.
+Open:
+- The release run: `make release` (both sign-offs with `--release`) from a clean checkout with an empty build folder has not been run, so release 1.0 is not recorded and no v1.0 tag is set.
+- The kit's extra DRC rules have not been run on either revision (`make extra-drc-base`, `extra-drc-eco`, over an hour each).
+- The stricter antenna deck (`make antenna-strict-base`, `antenna-strict-eco`) finds on both revisions two gate shapes beside the pin edge of SRAM bank 1 at a cumulative ratio of 200.5 against 200 (8 markers over four layers), within the ratio of 220 that may stand; they are listed, not repaired (runs/r07_closure_signoff.rst).
+- The late change keeps only 3 ps of setup slack at sign-off at 122.88 MHz; the ECO rounds found nothing to repair.
+- The ECO rounds were not each run through `signoff run --only equiv,frozen` on their own databases; they changed nothing, and the whole late-change sign-off passes `equiv` and `frozen` on the final round.
 
 Known points:
 - The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 16% above it at the smallest accepted window.
-- The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells), without metal density, and without the stricter antenna deck for nets across the macro edges.
+- The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and without metal density.
+- The kit's antenna rule, as the tools read it, gives a diode no credit, so the closing rounds put a buffer beside a gate pin that the diodes leave over the ratio (two in the recorded run).
+- The fabric clock's transfer gate in the crossing is not copied per region (the fabric tree has no branches), and three of its leaf nets are routed to more than 2.5 times their span.
 - The closing rounds report no rerouted nets, because the nets of the changed cells have no wires left when the script reaches them; the detailed route connects them again, and LVS passes.
 - The overrun check runs at the chip boundary where the filter starts a chip, about 18 cycles before its ring read. At the specified receive rates this is safe. A writer that sent a chip every two cycles could overwrite a chip between its check and its read.
 - One mutant of the filter's correction-register clock enable changes `clean_data` only while `clean_valid` is low, which the interface leaves free, so no port-level test can catch it.
@@ -60,15 +65,15 @@ Known points:
 
 ## Late change
 
-The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the routed base of the closing run, which is not signed off, so it carries the base's two open items. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`.
+The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the signed-off routed base of `runs/r07_closure_signoff.rst`. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`, each timed on its own extraction.
 
-| round | setup WNS, slow (func) | hold WNS slow / fast | failing endpoints | instances touched (this round, since base) | share of the base's 51,505 |
+| round | setup WNS, slow (func) | hold WNS slow / fast | failing endpoints | instances touched (this round, since base) | share of the base's 51,388 |
 | --- | --- | --- | --- | --- | --- |
-| 0, frozen base at 8.1380 ns | -0.015 ns | +0.087 / +0.030 ns | 1 | 0, 0 | 0 |
-| 1 | +0.025 ns | +0.087 / +0.030 ns | 0 | 1 resized (and so moved), 1 | 0.00002 |
-| 2 | +0.025 ns | +0.087 / +0.030 ns | 0 | 0, 1 | 0.00002 |
+| 0, frozen base at 8.1380 ns | +0.003 ns | +0.107 / +0.032 ns | 0 | 0, 0 | 0 |
+| 1 | +0.003 ns | +0.107 / +0.032 ns | 0 | 0, 0 | 0 |
+| 2 | +0.003 ns | +0.107 / +0.032 ns | 0 | 0, 0 | 0 |
 
-The clock-tree check finds the tree unchanged, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row.
+The clock-tree check finds the tree unchanged, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row (`make eco-handoff`).
 
 ## Layout of the repository
 
@@ -81,7 +86,7 @@ The clock-tree check finds the tree unchanged, and the pin table of the final DE
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | Yosys and OpenROAD scripts by stage, driven by `flow/flow.mk` |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
-| `handoff/` | the small hand-off views of the base (LEF, Liberty, SDC, pin table), generated by `make handoff` and held to a fresh build by the sign-off |
+| `handoff/` | the small hand-off views of the base (LEF, Liberty, SDC, pin table), generated by `make handoff`, and of the late change in `handoff/eco/`, generated by `make eco-handoff`; each held to a fresh build by its sign-off |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools and commands
@@ -90,13 +95,15 @@ The project needs the `signoff` command (the sign-off, installed on the machine)
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command (`make ci`): model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks and the floorplan check, and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command (`make ci`): model self-check, the marker-count self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks and the floorplan check, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through the sign-off command |
 | `make synth`, `floorplan`, `place`, `clock-tree`, `cts`, `global-route`, `route`, `close`, `finish` | one flow stage each, a database saved after each |
 | `make scan-shift`, `four-state` | the scan shift and four-state simulations of the final netlist (`make scan-shift-broken` runs the first on a copy with one chain broken, and must fail) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC and the pin table |
 | `make eco-finish` | the late-change ECO rounds on the routed base (`ECO_ROUNDS`, default 2), each judged on its own extraction, then the final database, GDS and the clock-tree topology check |
+| `make eco-handoff` | the late change's hand-off views in `build/handoff_eco`, with its pin table compared with the base's |
+| `make antenna-strict-base`, `antenna-strict-eco`, `extra-drc-base`, `extra-drc-eco` | checks beyond the release bar on each revision's final GDS: a stricter copy of the kit's antenna deck, built in `build/extra`, and the kit's extra DRC rules |
 | `make evidence EVIDENCE=DIR` | report excerpts and the two layout pictures of a finished flow and sign-off run, for a run record |
-| `make signoff` | every stage from a clean checkout to GDS, the scan shift and four-state simulations, the hand-off views and the whole sign-off run of the base (`make signoff-base`), then the ECO rounds and the late change's sign-off run (`make signoff-eco`) |
+| `make signoff` | every stage from a clean checkout to GDS, the scan shift and four-state simulations, the hand-off views and the whole sign-off run of the base (`make signoff-base`), then the ECO rounds, the late change's hand-off views and its sign-off run (`make signoff-eco`) |
 | `make release` | `make signoff`, then `signoff run --release` for both configurations |
