@@ -1,7 +1,7 @@
 Base sign-off and late change
 =============================
 
-This run is the flow of the commit that records it, from the detailed placement on (synthesis, floorplan and global placement unchanged from the closing run of "Closure of the base revision"), with 8 threads. Its whole sign-off run of the base ends SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable), and the whole sign-off run of the 122.88 MHz revision ends SIGNOFF PASS (31 passed). Both are recorded in ``runs/signoff.csv``.
+This run is the flow of commit 3692a4d (recorded in c3b0d0f), from the detailed placement on (synthesis, floorplan and global placement unchanged from the closing run of "Closure of the base revision"), with 8 threads. Its whole sign-off run of the base ends SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable), and the whole sign-off run of the 122.88 MHz revision ends SIGNOFF PASS (31 passed). Both are recorded in ``runs/signoff.csv``.
 
 Causes of the two items left open by the closing run
 ----------------------------------------------------

@@ -97,7 +97,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 1,074,526 (51,505 cells)
    * - :doc:`r07_closure_signoff`, first run with gate copies and SRAM output buffers
-     - not committed (the commit below without the antenna buffers)
+     - not committed (3692a4d without the antenna buffers)
      - 16
      - GDS, whole sign-off
      - +0.266
@@ -107,7 +107,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0 (one antenna net)
      - 1,070,722 (51,388 cells)
    * - :doc:`r07_closure_signoff`, base sign-off
-     - the commit that adds this row
+     - 3692a4d (recorded in c3b0d0f)
      - 16
      - GDS, whole sign-off, SIGNOFF PASS
      - +0.266
@@ -117,7 +117,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 1,070,726 (51,388 cells)
    * - :doc:`r07_closure_signoff`, late change at 8.1380 ns
-     - the commit that adds this row
+     - 3692a4d (recorded in c3b0d0f)
      - 16
      - GDS, whole sign-off, SIGNOFF PASS
      - +0.003 (at 8.1380 ns)

@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-Figures are from the whole sign-off runs recorded in `runs/r07_closure_signoff.rst` (`runs/signoff.csv`), on the layout that the flow of the commit that adds that record builds, unless a row names another run. The base revision ends **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record not applicable) and the 122.88 MHz revision ends **SIGNOFF PASS** (31 passed). `signoff/pending` is empty. The release run from a clean checkout (`make release`) has not been run; see "Open".
+Figures are from the whole sign-off runs recorded in `runs/r07_closure_signoff.rst` (`runs/signoff.csv`), on the layout that the flow of commit 3692a4d builds (the records and hand-off views are in commit c3b0d0f), unless a row names another run. The base revision ends **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record not applicable) and the 122.88 MHz revision ends **SIGNOFF PASS** (31 passed). `signoff/pending` is empty. The release run from a clean checkout (`make release`) has not been run; see "Open".
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
