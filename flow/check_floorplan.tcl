@@ -129,7 +129,16 @@ if {[catch {floorplan_regions} regions]} {
   set regions {}
 }
 set channel_of {u_sym_buffer {0 C3 1 C3 2 C3 3 C3}}
-dict for {channel pairs} [chip_bank_layout] {
+# the grouping is read from the database that global placement started from, as the floorplan read it, since the
+# buffers that detailed placement puts at the SRAM read outputs hide the capture flops from the read cones
+rename macros placed_macros
+proc macros {{block ""}} {
+  return [placed_macros [expr {$block eq "" ? [[$::start getChip] getBlock] : $block}]]
+}
+set bank_layout [chip_bank_layout]
+rename macros {}
+rename placed_macros macros
+dict for {channel pairs} $bank_layout {
   foreach bank [concat {*}$pairs] {
     dict set channel_of u_chip_buffer $bank $channel
   }
