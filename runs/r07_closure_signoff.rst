@@ -108,3 +108,8 @@ Checks beyond the release bar
 The stricter antenna deck (``make antenna-strict-base``, ``antenna-strict-eco``) is built at run time in the build folder from the kit's deck. Its first run on this base stopped because KLayout took the report path relative to the layout's folder; the count script then failed on the missing report, as it should. With the path fixed, the deck found 8 markers on each revision's final GDS, all rule Ant.b (no diode) on Metal4, Metal5, TopMetal1 and TopMetal2 for the same two gate shapes at (1591.6, 806.3) and (1591.6, 807.8) um, beside the bank 1 SRAM's pin edge, with a cumulative ratio of 200.5 against 200: within the ratio of 220 that may stand, so none is counted a miss (``r07_evidence/excerpts/antenna_strict_base.txt`` and ``antenna_strict_eco.txt``). The two markers are listed here as a weakness of the layout, not waived by the sign-off, whose antenna check is clean. ``flow/marker_summary.py`` is seen to fail on a marker over the allowance and on a report without items (``make marker-summary-selftest``, in CI).
 
 Not run: the kit's extra DRC rules on either revision (``make extra-drc-base``, ``extra-drc-eco``; over an hour each on this die), and the release run ``signoff run --release`` from a clean checkout.
+
+CI
+--
+
+A CI dry run of the recording commit on a clean clone with an empty home folder failed the floorplan check: on the placed database, the buffers at the SRAM read outputs hid the capture flops from the read cones, so the check grouped the chip-buffer banks differently from the floorplan and reported four banks as not facing their channel. The floorplan itself was unchanged. The check now reads the grouping from the database that placement started from, and a second dry run passed (``.ci/run``, 7 min 47 s).
