@@ -39,7 +39,7 @@ signoff-base: finish
 
 # the late change starts from the base that the run above signed off
 signoff-eco:
-	$(MAKE) eco-finish eco-handoff
+	$(MAKE) eco-finish eco-handoff eco-round-checks
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 release: signoff

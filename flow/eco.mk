@@ -133,3 +133,13 @@ $(ECO_HANDOFF)/nandina_slic_pins.csv: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/
 	@python3 flow/pin_table.py $(ECO_HANDOFF)/compare_pins.csv --compare build/handoff/nandina_slic_pins.csv
 	@mv $(ECO_HANDOFF)/compare_pins.csv $@
 	@ls $(ECO_HANDOFF)
+
+# each round's database proved equivalent to the frozen netlist and held to the frozen base by the sign-off's equiv
+# and frozen items, one run a round with its own output folder
+.PHONY: eco-round-checks
+eco-round-checks: eco-round-$(ECO_ROUNDS)
+	@for n in $(ECO_NUMBERS); do \
+	  signoff run signoff/nandina_slic_eco_round.toml -D round=$$n --only equiv,frozen --out build/signoff/eco_round_$$n \
+	    -j $(NUM_CORES) -v > $(ECO_LOGS)/round_$${n}_checks.log 2>&1 || { cat $(ECO_LOGS)/round_$${n}_checks.log; exit 1; }; \
+	  echo "round $$n:"; grep -E '^(PASS|FAIL)|^figures|^SIGNOFF' $(ECO_LOGS)/round_$${n}_checks.log; \
+	done
