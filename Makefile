@@ -3,7 +3,7 @@ CONFIG := signoff/nandina_slic.toml
 ECO_CONFIG := signoff/nandina_slic_eco.toml
 THREADS ?= 8
 
-.PHONY: all cases model-check bench mutants ci signoff signoff-base signoff-eco release clean
+.PHONY: all cases model-check bench mutants ci signoff signoff-base signoff-eco release release-sums clean
 
 all: finish
 
@@ -45,6 +45,21 @@ signoff-eco:
 release: signoff
 	signoff run $(CONFIG) --release --out build/signoff/release_base -j $(THREADS)
 	signoff run $(ECO_CONFIG) --release --out build/signoff/release_eco -j $(THREADS)
+	$(MAKE) release-sums
+
+# SHA-256 of the views that are built and not committed, for the release notes
+RELEASE_SUMS := build/release/SHA256SUMS
+release-sums:
+	@mkdir -p $(dir $(RELEASE_SUMS))
+	@cd build && for revision in base eco; do \
+	  for file in flow/results/ihp-sg13g2/nandina_slic/$$revision/6_final.odb flow/results/ihp-sg13g2/nandina_slic/$$revision/6_final.gds; do \
+	    test -s $$file || { echo "missing $$file"; exit 1; }; sha256sum $$file; done; \
+	done > release/SHA256SUMS.new
+	@cd build && for folder in handoff handoff_eco; do \
+	  for view in nandina_slic.gds nandina_slic.v nandina_slic_slow.spef nandina_slic_fast.spef; do \
+	    test -s $$folder/$$view || { echo "missing $$folder/$$view"; exit 1; }; sha256sum $$folder/$$view; done; \
+	done >> release/SHA256SUMS.new
+	@mv $(RELEASE_SUMS).new $(RELEASE_SUMS); cat $(RELEASE_SUMS)
 
 clean:
 	rm -rf build/*

@@ -520,3 +520,5 @@ Late change
 Once the base signs off at 119.04 MHz, the logic, macros, pins, grid and clock-tree topology are frozen. The 122.88 MHz revision is reached by timing ECO rounds on the routed database of the base. A round may resize cells, insert buffers and make legal moves. Clock buffers may be resized but not added, removed or moved to another net.
 
 Each round is a script that runs on the routed database and is proved equivalent to the frozen netlist, and its WNS, TNS and touched-instance count are recorded in runs/. All rounds together may touch at most 3% of the frozen netlist's instances, about 1,000 at 33,000 cells. The final round signs off at 122.88 MHz under the same limits as the base.
+
+Each round's own database is run through the sign-off's ``equiv`` and ``frozen`` items with ``signoff/nandina_slic_eco_round.toml`` (``make eco-round-checks``, part of ``make signoff``), which holds the same frozen start and kept items as the late change's configuration and takes the round number as ``-D round=N``.
