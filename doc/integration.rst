@@ -90,12 +90,12 @@ Clocks
      - 25 MHz
      - 300 ps and 50 ps
 
-The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions the rounds changed no cell: the two layouts are the same, and the views differ only in the constraints (``core_clk`` at 8.1380 ns and the port budgets as the same shares of it), so the Liberty views of the late change carry the budgets and checks at the new period.
+The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions the first round resized four cells of the chip buffer's read path into the subtractor (two ``sg13g2_nand2_1`` to ``nand2_2``, and two buffers one size up), legalized beside their places, and the second found nothing to repair. No clock cell changed, so the two layouts differ only in those four cells and their nine rerouted nets, and the Liberty views of the late change carry the budgets and checks at the new period.
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; runs/, record "Base sign-off and late change"). The ECO rounds changed no cell, so the late-change revision has the same tree and the same figures. The modem's tree should balance its leaf at each pin against the mean.
+The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; runs/, record "Release 1.0"). The ECO rounds changed no clock cell and no register, and both revisions give the same figures. The modem's tree should balance its leaf at each pin against the mean.
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +104,14 @@ The latency from each clock pin to the clock pins of the block's registers, as t
      - ``core_clk`` min / mean / max (ns)
      - ``fab_clk`` min / mean / max (ns)
    * - slow (1.08 V, 125 C)
-     - 2.181 / 2.500 / 2.959
-     - 1.312 / 1.608 / 2.018
+     - 2.172 / 2.510 / 2.995
+     - 1.297 / 1.590 / 1.976
    * - typical (1.2 V, 25 C)
-     - 1.357 / 1.606 / 1.945
-     - 0.804 / 0.984 / 1.256
+     - 1.351 / 1.616 / 1.979
+     - 0.796 / 0.975 / 1.229
    * - fast (1.32 V, -40 C)
-     - 0.909 / 1.098 / 1.346
-     - 0.516 / 0.628 / 0.815
+     - 0.904 / 1.107 / 1.389
+     - 0.512 / 0.623 / 0.797
 
 By the flow's clock report after the tree, the SRAM clock pins lead the register mean by 0.26 to 0.37 ns at the slow corner, which the read paths take as margin.
 
@@ -163,7 +163,7 @@ The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps inside the o
 
 The straps are 2.2 um wide at a pitch of 75.6 um on each net, so the two nets alternate every 37.8 um. They run from x = 17.76 um to x = 2326.56 um, except the straps level with the keep-out (the top four of ``VDD`` and the top three of ``VSS``), which end at x = 2030.065 um, west of it. No supply shape reaches the outline, and TopMetal2 is the top metal of SG13G2, so the modem's grid must reach the straps on TopMetal2 inside the outline.
 
-The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs read 0.18% (2.12 mV at 119.04 MHz and 2.19 mV at 122.88 MHz on the workload). The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
+The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs read 0.18% (2.16 mV at 119.04 MHz) and 0.19% (2.23 mV at 122.88 MHz) on the workload. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
 
 Hand-off views
 --------------
