@@ -3,6 +3,8 @@ Base sign-off and late change
 
 This run is the flow of commit 3692a4d (recorded in c3b0d0f), from the detailed placement on (synthesis, floorplan and global placement unchanged from the closing run of "Closure of the base revision"), with 8 threads. Its whole sign-off run of the base ends SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable), and the whole sign-off run of the 122.88 MHz revision ends SIGNOFF PASS (31 passed). Both are recorded in ``runs/signoff.csv``.
 
+Later finding (record "Release 1.0"): the detailed placement of this run, made from the global placement kept in the build folder from earlier runs, is not what the committed scripts give from an empty folder (HPWL after mirroring 2,629,949.9 against 2,629,942.1 um). A clean build of the same flow reads +0.239 ns of setup at the base, and its late change needed one ECO round. The figures below are those of the kept build, and the release's replace them in the README and ``runs/signoff.csv``.
+
 Causes of the two items left open by the closing run
 ----------------------------------------------------
 

@@ -126,3 +126,33 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - 1,070,726 (51,388 cells)
+   * - :doc:`r08_release`, first clean run (release of 9d45f59)
+     - 9d45f59
+     - 16
+     - GDS, whole sign-off of the base, SIGNOFF FAIL (``rebuilt``: views committed from a kept build)
+     - +0.239
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,070,391 (51,380 cells)
+   * - :doc:`r08_release`, release 1.0, base
+     - 14f0833
+     - 16
+     - GDS, whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.239
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,070,391 (51,380 cells)
+   * - :doc:`r08_release`, release 1.0, late change at 8.1380 ns
+     - 14f0833
+     - 16
+     - GDS, whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.008 (at 8.1380 ns)
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,070,413 (51,380 cells)
