@@ -105,3 +105,8 @@ Run once on each revision's final GDS, on the first clean build (the same layout
 The kit's extra DRC rules (``make extra-drc-base``, ``extra-drc-eco``; ``signoff run --only drc`` with ``[decks] extra_rules = true``, 3 threads each): 862 rules, no marker counted, 32 and 33 minutes (``r08_evidence/extra_drc_base.txt``, ``extra_drc_eco.txt``; on the earlier layout the same, ``r07_layout_extra_drc_*.txt``). The deck's wells table writes 2,064 NW.b1 markers on each revision, the same number in the main rules' run of the whole sign-off. ``flow/markers_in_macros.py`` compares each marker's box with the SRAM outlines of the final DEF: all 2,064 lie inside SRAM outlines, none in the block's own layout (``extra_drc_*_wells_markers.txt``). The sign-off takes the kit's SRAMs as black boxes and does not check inside them, so these markers are the kit's macro layout as the deck reads it, and are listed here rather than counted.
 
 The stricter antenna deck (``make antenna-strict-base``, ``antenna-strict-eco``), built at run time from the kit's deck: 16 markers on each revision, all Ant.b on Metal4, Metal5, TopMetal1 and TopMetal2 for four gate shapes, two at (1762.7, 711.7) and (1764.0, 713.6) um with a cumulative ratio of 201.8, and two at (1761.8, 276.9) and (1761.8, 278.6) um with 200.1, against 200. All lie within the ratio of 220 that may stand, so none is counted a miss (``antenna_strict_base.txt``, ``antenna_strict_eco.txt``). They are listed as a weakness of the layout; the sign-off's antenna check is clean. On the earlier layout the deck found 8 markers at 200.5.
+
+CI
+--
+
+A CI dry run of commit 48405f2 (this record) on a clean clone with an empty build folder and an empty home folder passed (``.ci/run``, 7 min 59 s).
