@@ -481,7 +481,9 @@ read_sdc $flow_sdc
 set ::stage_delay 0.10
 set macro_lead 0.30
 set ::delay_count 0
-set branches [lsort [lmap inst [$block getInsts] {expr {[string match clock_branch_* [$inst getName]] ? $inst : [continue]}}]]
+# in block order: the delay buffers take their names and their turn in legalization from the order of the branches,
+# which a sort of the object handles (memory addresses) made differ between environments
+set branches [lmap inst [$block getInsts] {expr {[string match clock_branch_* [$inst getName]] ? $inst : [continue]}}]
 set macro_buffers [lmap inst [$block getInsts] {expr {[string match clock_macro_* [$inst getName]] ? $inst : [continue]}}]
 proc delay_count {deficit share} {
   return [expr {int($share * $deficit / $::stage_delay)}]

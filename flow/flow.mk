@@ -62,7 +62,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(call content_stamp,2_floorpla
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call content_stamp,3_3_place_gp,flow/global_place.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,3_3_place_gp,flow/global_place.tcl)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call content_stamp,3_place,flow/detail_place.tcl $(FLOW_SCRIPTS))
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call content_stamp,3_place,flow/detail_place.tcl flow/mirror.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,3_place,flow/detail_place.tcl)
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content_stamp,4_1_cts,flow/clock.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(FLOW_SDC))
