@@ -25,11 +25,12 @@ include flow/eco.mk
 include flow/evidence.mk
 include flow/extra.mk
 
-ci: model-check marker-summary-selftest
+ci: model-check marker-summary-selftest place-digest-selftest
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) ci-place
+	$(MAKE) place-digest
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 signoff: signoff-base signoff-eco
 
@@ -60,6 +61,20 @@ release-sums:
 	    test -s $$folder/$$view || { echo "missing $$folder/$$view"; exit 1; }; sha256sum $$folder/$$view; done; \
 	done >> release/SHA256SUMS.new
 	@mv $(RELEASE_SUMS).new $(RELEASE_SUMS); cat $(RELEASE_SUMS)
+	@$(MAKE) -s stage-sums
+
+# SHA-256 of every stage's database and extraction of both revisions, to compare two builds stage by stage
+STAGE_SUMS := build/release/STAGE_SHA256SUMS
+.PHONY: stage-sums
+stage-sums:
+	@mkdir -p $(dir $(STAGE_SUMS))
+	@cd build && ls flow/results/ihp-sg13g2/nandina_slic/base/*.odb flow/results/ihp-sg13g2/nandina_slic/eco/*.odb > /dev/null && \
+	  sha256sum flow/results/ihp-sg13g2/nandina_slic/base/1_synth.v \
+	    flow/results/ihp-sg13g2/nandina_slic/base/*.odb flow/results/ihp-sg13g2/nandina_slic/base/*.spef \
+	    flow/results/ihp-sg13g2/nandina_slic/eco/*.odb flow/results/ihp-sg13g2/nandina_slic/eco/*.spef \
+	    flow/results/ihp-sg13g2/nandina_slic/base/6_final.def flow/results/ihp-sg13g2/nandina_slic/eco/6_final.def \
+	    handoff/* handoff_eco/* > release/STAGE_SHA256SUMS
+	@echo "$(STAGE_SUMS): $$(wc -l < $(STAGE_SUMS)) files"
 
 clean:
 	rm -rf build/*

@@ -93,7 +93,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_LAST) $(call eco_stamp,finish,flow/eco_finish.
 
 ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(call eco_stamp,gds,flow/gds_no_timestamp.py)
 	@echo "6_final: klayout def2stream"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/sg13g2.lyt --output $(ECO_RESULTS)/klayout.lyt \
 	  --lef-files $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -101,9 +101,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=nandina_slic -rd in_def=$(ECO_RESULTS)/6_final.def \
 	  -rd in_files="$(ECO_PLATFORM)/gds/sg13g2_stdcell.gds $(ECO_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd layer_map=$(ECO_PLATFORM)/sg13g2.map \
+	  -rd out_file=$(basename $@)_stamped.gds -rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd layer_map=$(ECO_PLATFORM)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/6_final_gds.log 2>&1 || \
 	  { tail -40 $(ECO_LOGS)/6_final_gds.log; echo "6_final failed, log in $(ECO_LOGS)/6_final_gds.log"; exit 1; }
+	@klayout -zz -rd in_file=$(basename $@)_stamped.gds -rd out_file=$@ -r flow/gds_no_timestamp.py >> $(ECO_LOGS)/6_final_gds.log 2>&1 || \
+	  { tail -20 $(ECO_LOGS)/6_final_gds.log; echo "6_final failed, log in $(ECO_LOGS)/6_final_gds.log"; exit 1; }
+	@rm -f $(basename $@)_stamped.gds
 
 # the clock tree may differ from the base's only in the sizes of its buffers
 eco-clock-tree: $(ECO_RESULTS)/6_final.odb

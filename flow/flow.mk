@@ -102,17 +102,21 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+# the kit flow's stream-out writes the time of writing into the GDS, which is written again without it
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content_stamp,6_final_gds,flow/gds_no_timestamp.py)
 	@echo "6_final: klayout def2stream"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(RESULTS)/klayout.lyt \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	  --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=nandina_slic -rd in_def=$(RESULTS)/6_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(basename $@)_stamped.gds \
 	  -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 || \
 	  { tail -40 $(LOGS)/6_final_gds.log; echo "6_final failed, log in $(LOGS)/6_final_gds.log"; exit 1; }
+	@klayout -zz -rd in_file=$(basename $@)_stamped.gds -rd out_file=$@ -r flow/gds_no_timestamp.py >> $(LOGS)/6_final_gds.log 2>&1 || \
+	  { tail -20 $(LOGS)/6_final_gds.log; echo "6_final failed, log in $(LOGS)/6_final_gds.log"; exit 1; }
+	@rm -f $(basename $@)_stamped.gds
 
 # ci: the structural checks in each mode after global placement, then the floorplan check on the placed design
 CHECK_DB ?= $(GLOBAL_ODB)
@@ -177,3 +181,30 @@ $(HANDOFF)/nandina_slic_pins.csv: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb 
 	@cp $(RESULTS)/6_final.gds $(HANDOFF)/nandina_slic.gds
 	@python3 flow/pin_table.py $(RESULTS)/6_final.def --sdc constraints/nandina_slic_func.sdc -o $@
 	@ls $(HANDOFF)
+
+# repeatability: the placed database of the CI flow, written as DEF, is held to the digest committed in
+# flow/place_digest.txt, so that a step whose result follows the checkout path, the environment or the machine fails
+# CI; the digest is a generated file, renewed by make place-digest-renew only when the flow changes on purpose
+PLACE_DIGEST := flow/place_digest.txt
+.PHONY: place-digest place-digest-renew place-digest-selftest
+
+$(RESULTS)/3_place.def: $(PLACED_ODB) flow/write_def.tcl
+	@DEF_DB=$< DEF_OUT=$@ openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl > $(LOGS)/3_place_def.log 2>&1 || \
+	  { tail -20 $(LOGS)/3_place_def.log; exit 1; }
+
+place-digest: $(RESULTS)/3_place.def
+	@python3 flow/layout_digest.py $< --check $(PLACE_DIGEST)
+
+place-digest-renew: $(RESULTS)/3_place.def
+	@python3 flow/layout_digest.py $< --write $(PLACE_DIGEST) \
+	  --source "3_place.odb of the CI flow (make ci-place) at WINDOW_CHIPS=$(WINDOW_CHIPS), $(NUM_CORES) threads, written as DEF"
+
+# the check is seen to fail: on a flipped cell, on a DEF without nets and on a missing digest
+place-digest-selftest:
+	@mkdir -p build/selftest
+	@python3 flow/layout_digest.py tests/layout_digest/placed.def --write build/selftest/placed_digest.txt --source selftest > /dev/null
+	@python3 flow/layout_digest.py tests/layout_digest/placed.def --check build/selftest/placed_digest.txt > /dev/null
+	@python3 flow/layout_digest.py tests/layout_digest/mirrored.def --check build/selftest/placed_digest.txt > /dev/null; test $$? -eq 1
+	@python3 flow/layout_digest.py tests/layout_digest/no_nets.def --check build/selftest/placed_digest.txt > /dev/null; test $$? -eq 2
+	@python3 flow/layout_digest.py tests/layout_digest/placed.def --check build/selftest/no_digest.txt > /dev/null; test $$? -eq 2
+	@echo "layout digest: passes on the same layout, fails on a flipped cell, a DEF without nets and a missing digest"
