@@ -51,7 +51,7 @@ $(ECO_RESULTS)/eco_0.odb: $(ECO_BASE_DB)
 	@cp $< $@
 
 # parasitics of each round's database, in a session of their own
-$(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef: $(ECO_RESULTS)/eco_%.odb $(call eco_stamp,extract,flow/eco_extract.tcl)
+$(ECO_RESULTS)/eco_%_slow.spef $(ECO_RESULTS)/eco_%_fast.spef: $(ECO_RESULTS)/eco_%.odb $(call eco_stamp,extract,flow/eco_extract.tcl flow/spef_date.tcl)
 	$(call eco_openroad,eco_$*_extract,ECO_DB=$< ECO_SPEF=$(ECO_RESULTS)/eco_$*,flow/eco_extract.tcl)
 
 # each round is judged on its own extraction in the sign-off modes
@@ -121,7 +121,7 @@ eco-finish: eco-round-$(ECO_ROUNDS) $(ECO_RESULTS)/6_final.gds eco-clock-tree
 ECO_HANDOFF := build/handoff_eco
 eco-handoff: $(ECO_HANDOFF)/nandina_slic_pins.csv
 
-$(ECO_HANDOFF)/nandina_slic_pins.csv: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb flow/handoff.tcl flow/pin_table.py \
+$(ECO_HANDOFF)/nandina_slic_pins.csv: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb flow/handoff.tcl flow/spef_date.tcl flow/pin_table.py \
   build/handoff/nandina_slic_pins.csv
 	@mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
 	@for corner in slow fast; do \

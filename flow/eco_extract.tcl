@@ -1,3 +1,4 @@
+source flow/spef_date.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_DB)
 
@@ -26,7 +27,7 @@ write_spef $nominal
 # the kit's rules are nominal only, so the slow corner takes 1.12 times the capacitance and the fast corner 0.88,
 # the spread of its other rule sets, as sign-off does
 set handle [open $nominal]
-set text [read $handle]
+set text [spef_without_date [read $handle]]
 close $handle
 set unit [string first "*C_UNIT 1 PF" $text]
 if {$unit < 0} {

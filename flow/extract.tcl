@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/round_report.tcl
+source flow/spef_date.tcl
 set ::clock_tree_built 1
 open_stage $::env(EXTRACT_DB) 0
 
@@ -12,8 +13,9 @@ write_spef $::env(EXTRACT_SPEF)
 # the kit's rules are nominal only, so the slow corner takes 1.12 times the capacitance and the fast corner 0.88,
 # as the sign-off's extraction does
 set handle [open $::env(EXTRACT_SPEF)]
-set text [read $handle]
+set text [spef_without_date [read $handle]]
 close $handle
+write_spef_text $::env(EXTRACT_SPEF) $text
 set unit [string first "*C_UNIT 1 PF" $text]
 if {$unit < 0} {
   utl::error FLW 603 "$::env(EXTRACT_SPEF) has no *C_UNIT 1 PF line"

@@ -77,7 +77,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content_stamp,5_1_grt,flow/g
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call content_stamp,5_route,flow/route.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,5_route,flow/route.tcl)
 
-$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(call content_stamp,5_route_spef,flow/extract.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(call content_stamp,5_route_spef,flow/extract.tcl flow/spef_date.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,5_route_spef,flow/extract.tcl,EXTRACT_DB=5_route.odb EXTRACT_SPEF=$(RESULTS)/5_route.spef)
 
 # closing rounds on the routed block, each judged on the extraction of the round before
@@ -88,7 +88,7 @@ define close_round
 $(RESULTS)/5_3_close_$(1).odb: $(2).spef $(call content_stamp,5_3_close_$(1),flow/close.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
 	$$(call run_openroad,5_3_close_$(1),flow/close.tcl,CLOSE_ROUND=$(1) CLOSE_INPUT=$(notdir $(2)).odb CLOSE_SPEF=$(2).spef CLOSE_OUTPUT=5_3_close_$(1).odb)
 
-$(RESULTS)/5_3_close_$(1).spef: $(RESULTS)/5_3_close_$(1).odb $(call content_stamp,5_3_close_$(1)_spef,flow/extract.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
+$(RESULTS)/5_3_close_$(1).spef: $(RESULTS)/5_3_close_$(1).odb $(call content_stamp,5_3_close_$(1)_spef,flow/extract.tcl flow/spef_date.tcl flow/round_report.tcl $(FLOW_SCRIPTS))
 	$$(call run_openroad,5_3_close_$(1)_spef,flow/extract.tcl,EXTRACT_DB=5_3_close_$(1).odb EXTRACT_SPEF=$(RESULTS)/5_3_close_$(1).spef)
 endef
 $(eval $(call close_round,1,$(RESULTS)/5_route))
@@ -170,7 +170,7 @@ congestion: $(RESULTS)/3_place.odb
 HANDOFF := build/handoff
 handoff: $(HANDOFF)/nandina_slic_pins.csv
 
-$(HANDOFF)/nandina_slic_pins.csv: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/handoff.tcl flow/pin_table.py
+$(HANDOFF)/nandina_slic_pins.csv: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/handoff.tcl flow/spef_date.tcl flow/pin_table.py
 	@mkdir -p $(HANDOFF)
 	@for corner in slow fast; do \
 	  echo "handoff: $$corner"; \

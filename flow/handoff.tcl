@@ -1,4 +1,5 @@
 source flow/report.tcl
+source flow/spef_date.tcl
 set design nandina_slic
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -25,7 +26,7 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 set nominal $handoff/${design}_nominal.spef
 write_spef $nominal
 set handle [open $nominal]
-set text [read $handle]
+set text [spef_without_date [read $handle]]
 close $handle
 set unit [string first "*C_UNIT 1 PF" $text]
 if {$unit < 0} {
