@@ -165,6 +165,13 @@ The straps are 2.2 um wide at a pitch of 75.6 um on each net, so the two nets al
 
 The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs read 0.18% (2.16 mV at 119.04 MHz) and 0.19% (2.23 mV at 122.88 MHz) on the workload. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
 
+Fill
+----
+
+The block carries no fill. The flow puts the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) into the empty sites of the rows, and writes no Activ, GatPoly, metal or TopMetal fill shapes. The density rules of the kit were not run on the block: the whole sign-off runs without them, and the extra DRC rules run on each revision do not include them. The SRAMs are the kit's layouts, as delivered.
+
+The modem top must therefore fill the block's area on the merged layout, with the kit's fill generators for Activ and GatPoly, Metal1 to Metal5, and TopMetal1 and TopMetal2, keeping the generators' spacing to the block's shapes, and run the density rules over windows that include the block. The fill must be generated from the block's GDS rather than from the abstract LEF, whose obstructions cover every layer over the outline outside the keep-out. The keep-out holds no shape of the block; its fill belongs to the PLL. The SPEF of the hand-off is extracted without fill. Fill beside the block's signal wires adds coupling capacitance, so the top must extract the block with its fill and time it again. The late change keeps little setup slack at 122.88 MHz (see "Clocks"), and fill may use it up.
+
 Hand-off views
 --------------
 

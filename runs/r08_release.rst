@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+.. note::
+
+   Superseded in part by "Repeatable flow" (runs/r09_repeatable_flow.rst): the conclusion below that the clean flow repeats held only in one checkout path and one environment. Two steps of the flow gave results that follow the memory addresses of the tool's objects, and a build in another path gave another layout, whose views did not match those of this release. Release 1.0's sums stand for its own run only. The statement that commit 14f0833 is tagged ``v1.0`` held in the working repository only; the landed repository keeps no tag.
+
 The release run is ``make release`` on a clean clone of commit 14f0833 with an empty build folder, 8 threads: the base flow from synthesis to GDS, the scan shift and four-state simulations, the hand-off views and the whole sign-off run of the base, the ECO rounds with each round's own ``equiv`` and ``frozen`` run, the late change's hand-off views and its whole sign-off run, then ``signoff run --release`` for both configurations and the SHA-256 of the built views. It started at 17:54 and ended at 20:31 (2 h 37 min), and every sign-off run in it ended SIGNOFF PASS: the base's whole run (31 passed; frozen, levels and faults not applicable) and its ``--release`` run, each ECO round's ``--only equiv,frozen`` run (2 passed each), the late change's whole run (32 passed; levels and faults not applicable) and its ``--release`` run. The scan shift and four-state simulations passed, the clock-tree check found the tree unchanged, and the two pin tables match, 285 rows. The run's verdict lines and figures are in ``r08_evidence/release_run.txt`` and the SHA-256 of the built views in ``r08_evidence/release_sha256.txt``. Commit 14f0833 is tagged ``v1.0``.
 
 A first clean run failed the hand-off views
