@@ -90,12 +90,14 @@ Clocks
      - 25 MHz
      - 300 ps and 50 ps
 
-The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions the first round resized four cells of the chip buffer's read path into the subtractor (two ``sg13g2_nand2_1`` to ``nand2_2``, and two buffers one size up), legalized beside their places, and the second found nothing to repair. No clock cell changed, so the two layouts differ only in those four cells and their nine rerouted nets, and the Liberty views of the late change carry the budgets and checks at the new period.
+The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions of release 1.0.1 the first round resized six cells of the chip buffer's read path into the subtractor (four ``sg13g2_nand2_1`` to ``nand2_2``, and two buffers one size up), moved four of them beside their places, and rerouted 15 nets; the second found nothing to repair. No clock cell changed, so the two layouts differ only in those six cells, the fillers beside them and the rerouted nets, and the Liberty views of the late change carry the budgets and checks at the new period.
+
+The margins differ. The base meets 119.04 MHz with +0.217 ns of setup slack at the slow corner, and four of its endpoints (into ``u_subtractor/_1283_``, ``_1293_``, ``_1294_`` and ``_1290_`` from the chip buffer's read data) have less than the 0.2625 ns between the two periods; these are the four that the ECO repaired. The late change meets 122.88 MHz with +0.004 ns at the slow corner: it is signed off, but keeps almost no setup margin on that path, so the modem's own clock uncertainty at ``core_clk`` must stay within the 250 ps that the block was closed with. Hold slack is +0.031 ns at the fast corner in both.
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; runs/, record "Release 1.0"). The ECO rounds changed no clock cell and no register, and both revisions give the same figures. The modem's tree should balance its leaf at each pin against the mean.
+The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; runs/, records "Repeatable flow" and "Release 1.0.1"). The ECO rounds changed no clock cell and no register, and both revisions give the same figures. The modem's tree should balance its leaf at each pin against the mean.
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +106,14 @@ The latency from each clock pin to the clock pins of the block's registers, as t
      - ``core_clk`` min / mean / max (ns)
      - ``fab_clk`` min / mean / max (ns)
    * - slow (1.08 V, 125 C)
-     - 2.172 / 2.510 / 2.995
-     - 1.297 / 1.590 / 1.976
+     - 2.167 / 2.489 / 2.897
+     - 1.315 / 1.616 / 1.996
    * - typical (1.2 V, 25 C)
-     - 1.351 / 1.616 / 1.979
-     - 0.796 / 0.975 / 1.229
+     - 1.349 / 1.601 / 1.902
+     - 0.806 / 0.990 / 1.243
    * - fast (1.32 V, -40 C)
-     - 0.904 / 1.107 / 1.389
-     - 0.512 / 0.623 / 0.797
+     - 0.905 / 1.096 / 1.324
+     - 0.518 / 0.632 / 0.809
 
 By the flow's clock report after the tree, the SRAM clock pins lead the register mean by 0.26 to 0.37 ns at the slow corner, which the read paths take as margin.
 
@@ -163,14 +165,14 @@ The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps inside the o
 
 The straps are 2.2 um wide at a pitch of 75.6 um on each net, so the two nets alternate every 37.8 um. They run from x = 17.76 um to x = 2326.56 um, except the straps level with the keep-out (the top four of ``VDD`` and the top three of ``VSS``), which end at x = 2030.065 um, west of it. No supply shape reaches the outline, and TopMetal2 is the top metal of SG13G2, so the modem's grid must reach the straps on TopMetal2 inside the outline.
 
-The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs read 0.18% (2.16 mV at 119.04 MHz) and 0.19% (2.23 mV at 122.88 MHz) on the workload. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
+The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs of release 1.0.1 read 0.175% (2.10 mV at 119.04 MHz) and 0.181% (2.17 mV at 122.88 MHz) on the workload, both on ``VDD``. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
 
 Fill
 ----
 
 The block carries no fill. The flow puts the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) into the empty sites of the rows, and writes no Activ, GatPoly, metal or TopMetal fill shapes. The density rules of the kit were not run on the block: the whole sign-off runs without them, and the extra DRC rules run on each revision do not include them. The SRAMs are the kit's layouts, as delivered.
 
-The modem top must therefore fill the block's area on the merged layout, with the kit's fill generators for Activ and GatPoly, Metal1 to Metal5, and TopMetal1 and TopMetal2, keeping the generators' spacing to the block's shapes, and run the density rules over windows that include the block. The fill must be generated from the block's GDS rather than from the abstract LEF, whose obstructions cover every layer over the outline outside the keep-out. The keep-out holds no shape of the block; its fill belongs to the PLL. The SPEF of the hand-off is extracted without fill. Fill beside the block's signal wires adds coupling capacitance, so the top must extract the block with its fill and time it again. The late change keeps little setup slack at 122.88 MHz (see "Clocks"), and fill may use it up.
+The modem top must therefore fill the block's area on the merged layout, with the kit's fill generators for Activ and GatPoly, Metal1 to Metal5, and TopMetal1 and TopMetal2, keeping the generators' spacing to the block's shapes, and run the density rules over windows that include the block. The fill must be generated from the block's GDS rather than from the abstract LEF, whose obstructions cover every layer over the outline outside the keep-out. The keep-out holds no shape of the block; its fill belongs to the PLL. The SPEF of the hand-off is extracted without fill. Fill beside the block's signal wires adds coupling capacitance, so the top must extract the block with its fill and time it again. The late change keeps +0.004 ns of setup slack at 122.88 MHz (see "Clocks"), which fill can use up.
 
 Hand-off views
 --------------

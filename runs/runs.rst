@@ -156,3 +156,33 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - 1,070,413 (51,380 cells)
+   * - :doc:`r09_repeatable_flow`, builds A and B of release 1.0's flow in two checkout paths
+     - 401feca
+     - 16
+     - detailed placement: databases differ (HPWL 2,629,949.9 and 2,629,944.5 um after mirroring)
+     - 0 (placement estimate)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - :doc:`r09_repeatable_flow`, clean build C, base (build D the same)
+     - 18cc306 (views and record in 061fa6c)
+     - 16
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.217
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,070,650 (51,419 cells)
+   * - :doc:`r09_repeatable_flow`, clean build C, late change at 8.1380 ns (build D the same)
+     - 18cc306 (views and record in 061fa6c)
+     - 16
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.004 (at 8.1380 ns)
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,070,680 (51,419 cells)
