@@ -28,7 +28,7 @@ The clock stage's branch order. ``flow/clock.tcl`` balanced the branches in the 
 
 No other step of the flow's scripts sorts or keys on object handles (searched: ``lsort``, ``array``, dictionaries keyed by handles, in ``flow/*.tcl``).
 
-Two outputs carried the time of writing. ``write_spef`` writes it into the ``*DATE`` line of every extraction, and the kit flow's stream-out writes it into the GDS library and structure headers. The extractions of the flow and of the hand-off are now written with a fixed ``*DATE`` line (``flow/spef_date.tcl``, which stops with an error on a file without one), and the GDS of both revisions is written again by KLayout with its time stamps off (``flow/gds_no_timestamp.py``; the layout itself is read and written unchanged).
+Two outputs carried the time of writing. ``write_spef`` writes it into the ``*DATE`` line of every extraction, and the kit flow's stream-out writes it into the GDS library and structure headers. The extractions of the flow and of the hand-off are now written with a fixed ``*DATE`` line (``flow/spef_date.tcl``, which stops with error FLW-0604 on a file without one, seen once on a two-line text without it), and the GDS of both revisions is written again by KLayout with its time stamps off (``flow/gds_no_timestamp.py``; the layout itself is read and written unchanged).
 
 Two clean builds
 ----------------
