@@ -22,7 +22,7 @@ Steps found
 
 Fix: ``flow/mirror.tcl`` does the same greedy mirroring with every order taken from the database: nets longest first, nets of equal length in block order, pins in the database's order, and each flip kept unless the summed length of the cell's nets grows. It mirrors 17,674 of 42,464 candidates, HPWL of the nets of up to 100 pins from 2,659,963.0 to 2,620,269.2 um (-1.49%), and its 3_place database (``7318286c``) is the same in environments A, A again and B. It is also the database that ``optimize_mirroring`` writes in a fresh session, where the nets lie in memory in block order. The placement timing report (``timing_place.txt``: WNS 0, the SRAM read paths +0.825 to +1.041 ns) is the same as with ``optimize_mirroring``.
 
-Found on the way: the flipped orientations do not survive the next stage. The clock stage legalizes again with ``detailed_placement``, which puts every cell back into its row's orientation: the placed database has 8,878 FN and 8,796 S cells, the first clock-stage database none. The clock stage, run from the database of ``optimize_mirroring`` and from that of ``flow/mirror.tcl``, wrote the same 4_1_cts database (``91fb0bd0``). So the mirroring has had no effect on any routed layout of this project, release 1.0 included; the cost of leaving it out would be nil at sign-off and 1.5% of HPWL on the placed database only. It is kept, now repeatable, and the README lists it as a known point.
+Found on the way: the flipped orientations do not survive the next stage. The clock stage legalizes again with ``detailed_placement``, which puts every cell back into its row's orientation: the placed database has 8,878 FN and 8,796 S cells, the first clock-stage database none. The clock stage, run from the database of ``optimize_mirroring``, from that of ``flow/mirror.tcl`` and from the database with no mirroring at all, wrote the same databases (4_0_tree ``011ce31a``, 4_1_cts ``91fb0bd0``). So the mirroring has had no effect on any routed layout of this project, release 1.0 included; leaving it out costs nothing at sign-off, since every later database is the same, and 1.5% of HPWL on the placed database only. It is kept, now repeatable, and the README lists it as a known point.
 
 The clock stage's branch order. ``flow/clock.tcl`` balanced the branches in the order of ``lsort`` on their object handles, which are strings of the objects' memory addresses. Run on its own from one placed database, the clock stage gave the same database twice in environment A (``a2aa5dda``) and another in environment B (``e4909af8``): 408 component lines differ, the delay buffers ``clock_delay_*`` (1,004 in all) taking other names and places, and 865 lines of the DEF in all. Fix: the branches are taken in block order. The fixed stage gave the same database (``91fb0bd0``) in A, A again and B.
 
