@@ -186,3 +186,23 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - 1,070,680 (51,419 cells)
+   * - :doc:`r10_release_1_0_1`, release 1.0.1, base (second build F: the same sums)
+     - 061fa6c
+     - 16
+     - GDS, whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.217
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,070,650 (51,419 cells)
+   * - :doc:`r10_release_1_0_1`, release 1.0.1, late change at 8.1380 ns (second build F: the same sums)
+     - 061fa6c
+     - 16
+     - GDS, whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.004 (at 8.1380 ns)
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,070,680 (51,419 cells)

@@ -2,7 +2,7 @@
 
 Nandina-SLIC is the symbol-level code and multipath interference canceller of an HSPA handset modem, in IHP SG13G2. It sits between the first and second equalizer passes, regenerates the pilot and up to 15 SF16 data codes of one slot for two receive antennas at two samples per chip, and subtracts them from the buffered received samples. The block is one flat level, `nandina_slic`, with twelve 512 x 64 single-port SRAMs: eight hold a ring of 1.6 slots of received samples and four hold 3.2 slots of first-pass symbols. The base revision runs `core_clk` at 119.04 MHz; the late-change revision reaches 122.88 MHz by timing ECO on the routed base.
 
-![routed layout](runs/routed.png)
+![routed layout, release 1.0.1 (runs/r10_release_1_0_1.rst)](runs/r10_evidence/6_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the word lengths (`doc/word_lengths.rst`), the verification plan and runs (`doc/verification.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 
@@ -26,7 +26,7 @@ Figures are from release 1.0.1: the release run of commit 061fa6c from a clean c
 | slew, capacitance, fanout | Liberty and SDC limits | clean | whole sign-off runs |
 | static IR drop | within 3% per rail | 0.175% (2.10 mV) base, 0.181% (2.17 mV) late change | whole sign-off runs |
 | power on the workload | reported | 48.4 mW at 119.04 MHz, 50.0 mW at 122.88 MHz (clock 17.0 and 17.5 mW) | whole sign-off runs |
-| DRC, LVS, routing | clean | clean (main rules); the kit's extra rules, run once on each revision, count no marker | whole sign-off runs; `make extra-drc-base`, `extra-drc-eco` |
+| DRC, LVS, routing | clean | clean (main rules); the kit's extra rules, run once on each revision of release 1.0.1, count no marker | whole sign-off runs; `make extra-drc-base`, `extra-drc-eco` (runs/r10_release_1_0_1.rst) |
 | antenna | clean | clean | whole sign-off runs |
 | scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist (10,038 scan flops on 8 chains) | `make scan-shift`, `make four-state` |
 | 122.88 MHz by ECO | signed off, at most 3% of instances touched | signed off with 6 instances resized, 4 of them moved (share 0.00019 by the goal's count) | see "Late change" |
@@ -51,7 +51,7 @@ Open:
 - Nothing of the two revisions' targets.
 - The late change keeps 4 ps of setup slack at sign-off at 122.88 MHz (+0.004 ns, `u_chip_buffer/_3096_` to `u_subtractor/_1283_`): round 1 repaired the four failing endpoints and stopped there, as the rounds stop once met. Fill at the top (see the integration notes, section "Fill") or a larger clock uncertainty can use it up.
 - Repeatability was shown on one host only: the builds compared differ in checkout path, environment size, locale and temporary folder, not in processor, kernel or tool build. The sums hold for the installed OpenROAD, Yosys and KLayout; another tool version gives another layout, and the placed-database digest is renewed when the flow changes on purpose.
-- Checks beyond the release bar, run on release 1.0.1's layout (runs/r10_release_1_0_1.rst), leave listed points: the stricter antenna deck (`make antenna-strict-base`, `antenna-strict-eco`) and the NW.b1 markers that the wells table of the kit's deck writes inside the twelve SRAM outlines, which the sign-off takes as the kit's black boxes and does not count.
+- Checks beyond the release bar, run on release 1.0.1's layout (runs/r10_release_1_0_1.rst), leave listed points: the stricter antenna deck (`make antenna-strict-base`, `antenna-strict-eco`) finds on both revisions four gate shapes, at (1799.67, 1085.98 to 1087.62) and (1762.65 to 1764.00, 711.68 to 713.57) um, at cumulative ratios of 200.4 and 200.2 against 200 (16 markers over Metal4 to TopMetal2), within the ratio of 220 that may stand; they are listed, not repaired. The wells table of the kit's deck, in both the main and the extra runs, writes NW.b1 markers (2,064 on each revision), all inside the twelve SRAM outlines, which the sign-off takes as the kit's black boxes and does not count.
 
 Known points:
 - The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 16% above it at the smallest accepted window.
@@ -79,7 +79,7 @@ The share counts a resized cell that also moved twice, as the sign-off's goal do
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 061fa6c. The repository keeps no tag; this section and the run record name the commit. Its release run (`make release` on a clean clone with an empty build folder, 8 threads) is recorded in `runs/r10_release_1_0_1.rst`, with a second clean build of the same commit in another checkout path and environment beside it.
+Release 1.0.1 is commit 061fa6c. The repository keeps no tag; this section and the run record name the commit. Its release run is recorded in `runs/r10_release_1_0_1.rst`.
 
 Changed since release 1.0 (the RTL, constraints, floorplan and targets are unchanged):
 - Detailed placement mirrors cells with `flow/mirror.tcl`, in an order fixed by the database, in place of `optimize_mirroring`, whose order followed the memory addresses of the nets; the clock stage takes its branches in block order instead of sorting their object handles. A build of release 1.0's commit in another checkout path and environment gave another layout, whose Liberty and SDC views did not match those of the release (runs/r09_repeatable_flow.rst).
@@ -87,7 +87,22 @@ Changed since release 1.0 (the RTL, constraints, floorplan and targets are uncha
 - CI compares the placed database of its own flow with a committed digest (`flow/place_digest.txt`, `make place-digest`), and `make release` also lists the SHA-256 of every stage database (`make stage-sums`).
 - The layout differs from release 1.0's in the clock tree's delay buffers, which took other names and places, and in what followed: base setup slack +0.217 ns (was +0.239), late change +0.004 ns (was +0.008) after round 1 resized six cells (was four). The LEF and the pin tables are unchanged; the Liberty and SDC views of both revisions are new.
 
-RELEASE_SUMS_PLACEHOLDER
+Release run: `make release` on a clean clone of 061fa6c with an empty build folder, 8 threads, 2 h 29 min. Every sign-off run in it ended SIGNOFF PASS: the base's whole run (31 passed) and its `--release` run, each ECO round's own `equiv` and `frozen` run, the late change's whole run (32 passed) and its `--release` run. A second clean build of the same commit, in a checkout path 62 characters longer with an 11,000-character variable, another locale and another temporary folder, gave the same sums for all 12 built views below and for all 52 stage files (`runs/r10_evidence/stage_sha256.txt`). The routed databases, GDS, netlists and SPEF are built by `make` and not committed; their SHA-256 (paths under the build folder, `build/release/SHA256SUMS`):
+
+```
+070088c7fedd7fc5b26a55d450c5e02c00138e5e9f83b308aa7742220d3ba73d  flow/results/ihp-sg13g2/nandina_slic/base/6_final.odb
+0cc1d3d9419c28274fd808b41e279411ba324fbd1a1f702534011d395e242f09  flow/results/ihp-sg13g2/nandina_slic/base/6_final.gds
+4cb2474cc40af8dffe1217a0e7d8323a216e09842738112bd22f7420eacc2ce1  flow/results/ihp-sg13g2/nandina_slic/eco/6_final.odb
+cff24b0eb8631eb92aec6c08650a92e58afc4db0d039914f9d15b902a61984c8  flow/results/ihp-sg13g2/nandina_slic/eco/6_final.gds
+0cc1d3d9419c28274fd808b41e279411ba324fbd1a1f702534011d395e242f09  handoff/nandina_slic.gds
+b30ee3d5e7da4b74ca4a6862428393021eb54970515a9c0f46a3eb2f47abcbfb  handoff/nandina_slic.v
+824a4ec9aed19fd1ad56217d6fe71b16f3b06e0f26e20b64a432f2e8cb7ce85c  handoff/nandina_slic_slow.spef
+93f249e2ecd81161ef8e74ca97e07f27f93b65968dbb903d9345dce20fde6672  handoff/nandina_slic_fast.spef
+cff24b0eb8631eb92aec6c08650a92e58afc4db0d039914f9d15b902a61984c8  handoff_eco/nandina_slic.gds
+292de1a196992d7822ece9b4e9373f7c9d0a8870b194b902d82bb1d4d77a2554  handoff_eco/nandina_slic.v
+e88b3b723dd783e69f1ae7c461ddd9c1dbf35812766689805f0fb37f34cbed33  handoff_eco/nandina_slic_slow.spef
+a8fabaf9da3bf807886f0185f260352555d4700eb42ca0c80981d02ae3e98af1  handoff_eco/nandina_slic_fast.spef
+```
 
 ## Release 1.0
 
