@@ -514,6 +514,11 @@ Closing rounds
 
 The routed block is closed in rounds. Each round reads the parasitics extracted from the round before, resizes cells in place for setup and adds delay cells for hold with the clock tree held, legalizes only new and resized cells, reroutes the nets of the cells that changed, and repairs antennas on the new wires with the clock nets released. Buffering is left out of the rounds, because repair has no parasitics for the nets that it makes: in a trial round, a fanout buffer that it added drove 0.24 pF from ``sg13g2_buf_1`` and cost 1.2 ns. Extraction runs in a session of its own, because it drops the router's patches from the wires that it reads, and each round is judged on its own extraction with the capacitance scaled per corner.
 
+Repeatability
+~~~~~~~~~~~~~
+
+A clean build must give the same layout and views in any checkout path and environment at the fixed thread count of 8. Every step therefore takes cells, nets and branches in an order fixed by the database (block order, or a sort on names or coordinates) and never in the order of object handles or of tables keyed by memory addresses. Detailed placement mirrors cells with the project's own step for that reason, in place of the placer's ``optimize_mirroring``. Outputs carry no time of writing: extractions are written with a fixed ``*DATE`` line and the GDS without time stamps. CI holds the placed database of its own flow to a committed digest (``flow/place_digest.txt``), which is renewed only when the flow changes on purpose, and ``make release`` lists the SHA-256 of every stage database, so that two builds can be compared stage by stage.
+
 Late change
 -----------
 

@@ -58,7 +58,7 @@ Known points:
 - The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells; they were run once on each revision's final layout, see "Open") and without metal density.
 - Mirroring at detailed placement (`flow/mirror.tcl`) shortens the placed wires by 1.5%, but the clock stage's legalization puts every cell back into its row's orientation, so no routed layout of the project, release 1.0 included, carries a mirrored cell; the step affects the placed database and its reports only (runs/r09_repeatable_flow.rst).
 - The kit's antenna rule, as the tools read it, gives a diode no credit, so the closing rounds put a buffer beside a gate pin that the diodes leave over the ratio (two in the run of runs/r07_closure_signoff.rst; none was needed in the release runs of 1.0 and 1.0.1).
-- The fabric clock's transfer gate in the crossing is not copied per region (the fabric tree has no branches), and three of its leaf nets are routed to more than 2.5 times their span.
+- The fabric clock's transfer gate in the crossing is not copied per region (the fabric tree has no branches), and on the layout of runs/r07_closure_signoff.rst three of its leaf nets were routed to more than 2.5 times their span (not measured again on the later layouts).
 - The closing rounds report no rerouted nets, because the nets of the changed cells have no wires left when the script reaches them; the detailed route connects them again, and LVS passes.
 - The overrun check runs at the chip boundary where the filter starts a chip, about 18 cycles before its ring read. At the specified receive rates this is safe. A writer that sent a chip every two cycles could overwrite a chip between its check and its read.
 - One mutant of the filter's correction-register clock enable changes `clean_data` only while `clean_valid` is low, which the interface leaves free, so no port-level test can catch it.
