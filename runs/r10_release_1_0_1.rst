@@ -133,4 +133,4 @@ The stricter antenna deck: 16 markers on each revision, Ant.b on Metal4, Metal5,
 CI
 --
 
-A CI dry run of commit 998a8d0 (the flow of this release with the records of "Repeatable flow") on a clean clone with an empty home folder passed (``.ci/run``, 8 min 51 s); its placed database matched ``flow/place_digest.txt``.
+A CI dry run of commit 998a8d0 (the flow of this release with the records of "Repeatable flow") on a clean clone with an empty home folder passed (``.ci/run``, 8 min 51 s); its placed database matched ``flow/place_digest.txt``. A second CI dry run, of commit e215411 (this record), passed in 7 min 36 s, its placed database again matching the digest.
