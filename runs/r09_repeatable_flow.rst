@@ -13,7 +13,7 @@ First, two builds of commit 401feca from empty build folders, to detailed placem
 
 Then each suspect step was run on its own from one saved input database, three times at 8 threads: twice in one checkout (``/work/bA``, environment A) and once in a checkout with a longer path and a 3,000-character variable added to the environment (environment B). The databases that the step wrote were compared by SHA-256; the database files of this OpenROAD build are the same byte for byte when their contents are (the floorplan and global placement databases of the two builds below match, from different paths). Where they differed, both were written as DEF and compared line by line.
 
-Then two complete builds from empty build folders at the fix's commit, 18cc306: C in ``/work/bC`` with the session's environment, and D in a checkout whose path is 72 characters longer, with a 7,000-character variable and ``LANG=C.UTF-8`` added. Every stage database of both revisions, the final DEF, netlists, SPEF, Liberty, SDC, LEF and GDS were compared by SHA-256.
+Then two complete builds from empty build folders at the fix's commit, 18cc306: C in ``/work/bC`` with the machine's default environment, and D in a checkout whose path is 72 characters longer, with a 7,000-character variable and ``LANG=C.UTF-8`` added. Every stage database of both revisions, the final DEF, netlists, SPEF, Liberty, SDC, LEF and GDS were compared by SHA-256.
 
 Steps found
 -----------
