@@ -102,3 +102,93 @@ The plan was reviewed before design work began by working concrete cases through
      - serious
      - The address-phase registers have no reset and ``ahb_hreadyout`` resets low, so the transfer is held until the register file leaves reset and then completes.
      - testbench runs ``ahb`` and ``resets``
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was reviewed twice before its flow and RTL changes were written. M1 to M5 were found in the plan of the release before it was taken up, and M6 to M15 by a reviewer who had no part in the plan and worked cases through the two sections and the interface's ``VERSION`` register. A row whose test or run has not yet been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A metal revision's sign-off lists in ``[frozen] layers`` the layers that its ECO changes. The item holds the listed layers unchanged, so it fails on exactly the layers that the change needs and passes on any other.
+     - serious
+     - ``layers`` names the layers that must stay unchanged, chosen from the mapping before the run.
+     - not yet run: the metal revisions' sign-off
+   * - M2
+     - A spare scan flop with tied pins is taken by the flow's stitching (it fails with "fits no chain"), counted by the floorplan check as a scan flop off every chain, and counted by the scan shift simulation as a flop on no chain.
+     - serious
+     - Stitching, the floorplan check and the scan shift simulation leave ``spare_*`` out by name, and instead check that every input of each unused spare is tied and every output open.
+     - ``make spare-selftest``: each of the three checks fails on a spare with an untied input
+   * - M3
+     - Incremental routing also moves neighbours and clock trunks, and refilling the whole outline with keep-clear zones above and below the new wires changes every metal mask.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with every other net held as special wiring and spliced back. Fill is taken out only where it conflicts, on the new wire's layer, and the outline is not filled again.
+     - not yet run: the metal ECO, its layer comparison and the frozen item
+   * - M4
+     - ``flow/close.tcl`` set every locked cell that is not a macro back to ``PLACED`` after each round, so spares fixed at placement came out movable. A ``dont_touch`` spare flop stops the tree builder (ODB-0370).
+     - serious
+     - Each locking step records each cell's placement status and restores it. The spare flop is not ``dont_touch``.
+     - the floorplan check on the final database of each revision: every spare ``FIXED``
+   * - M5
+     - ``record`` fails for a configuration without a row in runs/signoff.csv, as release 1.1's first release run did, and the Makefile's sign-off, release and sums targets cover only the two revisions.
+     - serious
+     - The four configurations are recorded with ``--record`` on a clean build and committed before the release run, and every such target covers all four.
+     - not yet run: release 1.2
+   * - M6
+     - The ECO reroutes every net that gains or loses a pin, and the address nets run from the south pins to the index select, 530 um away. Their old wiring may lie on Metal4 or Metal5, which the sign-off would then hold unchanged.
+     - serious
+     - Before the run the ECO script lists the layers of the old wiring of every net that it reroutes, and the sign-off's unchanged layers are all other layers.
+     - not yet run: the script's layer list, the layer comparison and the frozen item
+   * - M7
+     - An ECO that needs a register must connect the spare flop's clock pin to a clock leaf, which changes a clock net, and leaves the flop off the chains. The plan's reason for leaving spare flops unstitched (the chain order) was wrong.
+     - serious
+     - The plan gives the true reason (a stitched flop must be clocked, which puts every spare flop on the tree) and the steps and cost of using a spare flop.
+     - plan text only; no ECO in this release uses a flop
+   * - M8
+     - "An unused input is joined to another input" is wrong for an AND-OR-invert, an OR-AND-invert, an XOR, a multiplexer and a flop.
+     - minor
+     - Inputs are joined only on NAND and NOR types; on any other type an unused input goes to its non-controlling value.
+     - the ``equiv`` item of each metal revision (not yet run)
+   * - M9
+     - The tie values were argued from the transistor stack, which is wrong for ``a21oi`` and ``o21ai``.
+     - minor
+     - Each type takes the lower-leakage state of all-low and all-high from the kit's typical Liberty view (``o21ai`` low, ``buf_4`` high among others), with the tie count 4 low and 2 high.
+     - the spare stage's tie assignment, read in the plan's table
+   * - M10
+     - At a 140 um pitch a cell at a grid square's middle was 99 um from the grid points, which left 1 um for legalization and the cluster's own size.
+     - minor
+     - A 125 um pitch (88 um), clusters added where none lies within 90 um, clusters laid out in two rows, and the floorplan check fails above 100 um and reports the distance for each spare type.
+     - floorplan check on the placed design (``make ci-place``)
+   * - M11
+     - A 50 um grid of full clusters over the bus registers would add about 9 points of density in the south band, and still give some bits spares 50 to 85 um away.
+     - minor
+     - The grid is replaced by an inverter and a NAND2 for each read-data register, in bus clusters at the middle of each group of four registers.
+     - spare stage report; the ECO's path report (not yet run)
+   * - M12
+     - The timing figures were interpolated loosely, the refusal paths gain five gate levels rather than four, new wires get no fill keep-clear zone, and "nearest to the middle of its pins" is undefined for a gate whose inputs come from spares not yet chosen.
+     - minor
+     - Figures corrected, spares chosen in order from the existing pins outward, ``make fill-bound`` run on the metal revisions.
+     - not yet run: ``make fill-bound`` and the path report of the metal revisions
+   * - M13
+     - The checks that every spare is tied would fail on the spares that a metal revision uses.
+     - minor
+     - The ECO writes the list of used spares, and the checks hold only the others to their ties.
+     - not yet run: the checks on the metal revisions
+   * - M14
+     - The spares add cells with no function, they re-place every cell of release 1.1's base, and the plan gave a utilization with spares that its own definition measures before them.
+     - serious
+     - The spares are an ECO provision and are stated beside the block's cell count rather than in it. Starting utilization keeps its definition (54.3%) and the utilization with spares is reported beside it. The base is closed and signed off again and the late change rerun.
+     - the spare-cell record in runs/ and the sign-off of both revisions
+   * - M15
+     - The interface said every field resets to zero and that a read after a write returns the value written, neither of which holds for ``VERSION``, and it did not say what ``ahb_hrdata`` carries with ERROR (reads of 0x2D now return the ``VERSION`` value with ERROR). The plan named no patch or testbench for the metal revisions.
+     - minor
+     - Interface text corrected. The patch of ``slic_ahb_regs.sv`` and the testbench additions are kept in ``eco/`` and applied to copies.
+     - not yet run: the patched testbench on the patched and unpatched RTL

@@ -301,6 +301,33 @@ Transfers are zero-wait except in four cases. A write of ``COMMIT`` always gets 
      - ``COMMIT``
      - WO
      - 3:0 receive slot number of the set
+   * - 0x2C
+     - ``VERSION``
+     - RO
+     - 15:8 core clock as a multiple of the chip rate, 7:0 metal revision; in the metal revisions only (below)
+
+``VERSION`` tells the two revisions and their metal revisions apart on the bus. It exists only in the layouts that carry the metal-only change that adds it (plan, section "Metal-only ECO"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - core clock
+     - read of 0x2C
+   * - base with spare cells, and every earlier release
+     - 119.04 MHz
+     - ERROR, as an address that no register decodes
+   * - late change with spare cells, and every earlier release
+     - 122.88 MHz
+     - ERROR
+   * - base, metal revision 1
+     - 119.04 MHz
+     - OKAY, 0x00001F01 (31 times the chip rate, metal revision 1)
+   * - late change, metal revision 1
+     - 122.88 MHz
+     - OKAY, 0x00002001 (32 times the chip rate, metal revision 1)
+
+Bits 31:16 of ``VERSION`` read zero, and a write to it is ignored with OKAY, as for the other read-only fields. It is a constant with no reset value, and reads the same in the first transfer after ``fab_rst_n`` rises and after any write, its own included. ``ahb_hrdata`` carries no defined value with an ERROR response. Offsets from 0x30 up are refused with ERROR in every layout, as is every other case listed above.
 
 Every field resets to zero; unlisted bits read as zero. Writing ``COMMIT`` copies the registers 0x08 to 0x24 with the slot number into the transfer register and starts the transfer to the core; ``STATUS`` bit 8 is high until the core has taken the set. Firmware commits one set for every slot, empty slots included, and may write the next set's registers while the transfer is in progress. The core holds up to three sets: two in its queue and one in the capture register of the clock crossing. It acknowledges a transfer once the capture register is free, so ``STATUS`` bit 8 falls then, and it moves a set into the queue once the queue has room and the scrambling generator position for it has been computed. A fourth set therefore stays in transfer, and a ``COMMIT`` while it does is refused. When slot k starts or is dropped, sets for slots other than k, k+1 and k+2 are discarded. A set whose slot number equals that of a set the core already holds replaces it, unless the estimator or the spreader has begun to use the held set, in which case the new set is discarded.
 

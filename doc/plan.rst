@@ -588,3 +588,171 @@ Once the base signs off at 119.04 MHz, the logic, macros, pins, grid and clock-t
 Each round is a script that runs on the routed database and is proved equivalent to the frozen netlist, and its WNS, TNS and touched-instance count are recorded in runs/. All rounds together may touch at most 3% of the frozen netlist's instances, about 1,000 at 33,000 cells. The final round signs off at 122.88 MHz under the same limits as the base.
 
 Each round's own database is run through the sign-off's ``equiv`` and ``frozen`` items with ``signoff/nandina_slic_eco_round.toml`` (``make eco-round-checks``, part of ``make signoff``), which holds the same frozen start and kept items as the late change's configuration and takes the round number as ``-D round=N``.
+
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that a functional fix after tapeout can be made in metal and vias alone, without new base layers. The spares go into the base layout and are inherited by the late change, which is built on it. They serve no function until an ECO uses them, and they are not counted in the planned cell count: the block's cells are given with and without them.
+
+What they must serve
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized for the fixes that a register-file or control block of this kind needs after tapeout: a new read-only field or a changed decode (a wide AND of address and size bits, and an OR into read data), a changed polarity, an enable gated by one more term, a compare or parity term, a changed select, a register to retime one signal, and a buffer to carry a lengthened wire or break an antenna ratio, since a metal-only change may add no instance. The worked case below (section "Metal-only ECO") is the largest planned change and sets the extra spares at the bus registers.
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+Spares come in clusters of 14 logic and sequential cells with their tie cells. The cells are the smallest drives of the kit that serve the list above, since a spare's area adds leakage for the life of the part, except the buffer, which must drive a spread net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - inputs tied
+     - serves
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+     - low
+     - polarity, complements for a decode
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.5
+     - low
+     - AND and OR terms (with inverters), gating
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 14.5
+     - high
+     - AND and OR terms, gating
+   * - ``sg13g2_nand4_1``
+     - 1
+     - 10.9
+     - low
+     - a decode of four bits
+   * - ``sg13g2_nor4_1``
+     - 1
+     - 10.9
+     - high
+     - a decode of four zero bits
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.1
+     - low
+     - AND-OR-invert, a term added to an enable
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.1
+     - low
+     - OR-AND-invert
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - low
+     - compare, parity, a conditional inversion
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - low
+     - a changed select
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+     - high
+     - a long or widely spread net, an antenna break
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 69.0
+     - low (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+     - a register with reset, the kit's scan flop
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.0
+     - 
+     - 26 low inputs, at most 8 each
+   * - ``sg13g2_tiehi``
+     - 2
+     - 14.5
+     - 
+     - 9 high inputs, at most 8 each
+
+A cluster holds 20 cells and 240 um2. Each type's inputs are tied to whichever of all-low and all-high gives the lower leakage in the kit's typical Liberty view (for example ``nand4_1`` 89 nW low against 330 nW high, ``nor4_1`` 106 nW high against 174 nW low, ``buf_4`` 292 nW high against 383 nW low). Each tie cell drives at most eight inputs, the fanout limit of the kit's Liberty, and only inputs of its own cluster. Every spare output is left open.
+
+The spare flop has every input tied low. ``RESET_B`` low holds it reset, so its outputs are known from power-up in simulation and in silicon, and ``CLK`` low keeps it off every clock net. It is not on a scan chain. A flop on a chain must be clocked to shift, so stitching the spares would put about 120 more sinks on the clock tree, with their clock power in every cycle, for flops that are rarely used. An ECO that uses a spare flop must therefore connect its ``CLK`` to a leaf net of the tree in reach (a change of a clock net, listed under the ``clock_tree`` exception of that revision's sign-off with its reason), move ``RESET_B`` to the domain's reset and ``D`` to its data, and leaves the flop off the chains, which costs the test coverage of one register. Stitching, the floorplan check and the scan shift simulation leave the cells named ``spare_*`` out of the chains and instead check that every input of each unused spare is driven by a tie cell and every output is open.
+
+Spares for the bus read data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new read-only value ORs a constant into some read-data bits, and those paths have the least setup slack of the bus (below). Each register that drives ``ahb_hrdata`` therefore gets an inverter and a NAND2 of its own, which make the OR of its data input with a decode (D OR dec = NAND2(INV(D), NOT dec)). They are placed in groups of four registers, at the middle of each group, as a bus cluster of four ``inv_1``, four ``nand2_1`` and two ``tielo`` (10 cells and 81 um2), eight clusters for the 32 bits.
+
+Names and handling
+~~~~~~~~~~~~~~~~~~
+
+Every spare and its ties are named ``spare_<cluster>_<cell>_<n>`` (for example ``spare_17_nand4_0`` and ``spare_17_tielo_1``), so that every check and an ECO find them by the prefix. The logic spares and the ties are ``dont_touch``, so that repair neither resizes nor removes them. The spare flop is not ``dont_touch``, because a ``dont_touch`` flop stops the kit flow's tree builder (ODB-0370); with its clock pin tied it has no timing arc that repair could act on. After the detailed placement of the placement stage every spare is ``FIXED``. Each later stage that locks cells around a legalization (the closing rounds, their antenna buffers and the late change's rounds) records each cell's placement status before and restores it afterwards, so that no spare comes out movable.
+
+Pitch and place
+~~~~~~~~~~~~~~~
+
+A spare must lie near the logic that it will join, because its wires add load to a path that was closed without them. The rule is that every logic cell lies within 100 um of the middle of a cluster. A stage after global placement (``flow/spares.tcl``) puts the bus clusters first, then clusters on a grid of 125 um over the core, which leaves every point of a full grid square within 88 um of a corner. A grid point that falls outside the rows (in a macro, its halo or the keep-out) is dropped. The stage then takes the logic cells in the order of their rows and positions and adds a cluster at each one that still has none within 90 um, which covers the channels between macro rows, the west strip and the spine, where grid points fall into macros. The 10 um in hand are for legalization, which moves the clusters with the rest. A cluster is laid out in two rows of about 32 um, so that each of its cells lies within about 16 um of its middle.
+
+The floorplan check measures the rule on the placed design and fails above 100 um. It also reports, for each spare type, the largest distance from a logic cell to the nearest spare of that type, and the spares by type, their count and area.
+
+Timing at the bus registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-data registers of the bus (``ahb_hrdata``) have the least setup slack of the bus paths at the slow corner: 0.440 ns on bit 13 and 0.528 ns on bit 9 in release 1.1's base, by the sign-off's extraction and constraints. A trial on that database put an inverter and a NAND2 (the OR of one bit) at a distance d from each capture register, with the new wires' capacitance taken from the flow's fitted estimate and a fifth for detours, and without fill. The slack of bit 13 fell to 0.339 ns at d = 0, 0.298 ns at 25 um, 0.257 ns at 50 um and 0.175 ns at 100 um, and bit 9 to 0.427, 0.364, 0.300 and 0.175 ns. With the bus clusters within about 20 um of their registers, the OR costs 0.10 to 0.14 ns and leaves about 0.3 ns on every bit, against 0.175 ns with the grid alone. The refusal paths (from ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hready`` to the response registers) have 1.5 ns or more and take their spares from the grid.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The core has about 1.62 mm2 outside the macros and the keep-out, which takes about 105 clusters at 125 um; the channels, strip and spine add about 15. About 120 clusters and eight bus clusters make about 2,500 cells (7% of the cells) and 0.029 mm2 (3.4% of the standard-cell area before repair). Starting utilization keeps its definition (section "Outline and sizes"), which is measured before the spares and stays at 54.3%; the floorplan check also reports the utilization with the spares. The spares re-place the whole base, which is therefore closed and signed off again, and the late change's rounds run again from it. The spare-cell record in runs/ gives the counts that the stage reports.
+
+Metal-only ECO
+--------------
+
+Rules
+~~~~~
+
+A metal-only ECO starts from a revision's signed-off final database and changes no base layer: it adds, removes, moves and resizes no instance, fill cells and Activ fill included. It makes a change by rewiring spares and existing pins, with these rules:
+
+- Each gate of the change is mapped by hand onto a spare type (section "Worked case: VERSION"). The script takes the gates in order from the existing pins outward, and for each the nearest unused spare of its type to the middle of the pins already placed that it joins, so that the choice repeats. Read-data ORs take the spares of their own register.
+- A used spare's inputs are taken off their tie nets and connected to the change's nets. An input that the function does not need is joined to another input of the same gate only on NAND and NOR types. On any other type it is tied to its non-controlling value (``a21oi`` ``B1`` low, ``o21ai`` ``B1`` high, a flop's ``SCE`` low and ``RESET_B`` high). A tie cell whose loads are all gone stays in place with its output open.
+- An existing net is never split inside: the change takes the whole net at its driver, either as an input to new logic or by moving all of its loads to the new logic's output. A gate whose loads all move stays in place with its output open.
+- Every net with a pin added or removed is rerouted, in a scratch session from the DEF where every other net is held as special wiring, so that the router cannot move a neighbour or a clock trunk; its wiring is then spliced into the patched design. The router may use Metal1 to Metal3 only. A rerouted net loses its old wiring on every layer, so before the run the script lists the layers of the old wiring of every net that it will reroute. Those layers, Metal1 to Metal3 and their vias may change, and every other layer is listed as unchanged in the revision's sign-off.
+- Metal fill is taken out only where it conflicts with a new wire or via, on that wire's own layer, by the fill rules' distances. The outline is not filled again, and no keep-clear zone is added on another layer, so that a layer without new wiring keeps its mask.
+- The checks that require spares to be tied read the list of used spares that the ECO writes, and hold only the others to their ties.
+- The database and the GDS are written again; the antenna, density and grounded-fill timing runs follow on them. The layer comparison of the two GDS files requires every layer below Metal1 (Activ fill included) to be equal and lists the metal and via layers that differ as the masks that the metal revision changes.
+
+The sign-off configuration of each metal revision has a ``[frozen]`` table whose start is the revision's signed-off final database, keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and lists in ``layers`` the layers that must stay unchanged, from the list above. Its ``files.synth`` is the synthesis of the patched RTL (``eco/``, one patch of ``slic_ahb_regs.sv`` for both revisions with the multiple of the chip rate as a parameter), against which the ``equiv`` item proves the metal netlist.
+
+Worked case: VERSION
+~~~~~~~~~~~~~~~~~~~~
+
+The change adds a read-only register ``VERSION`` at 0x2C ("Nandina-SLIC interface", section "AHB-Lite slave"): bits 15:8 give the core clock as a multiple of the chip rate (31 in the 119.04 MHz revision, 32 in the 122.88 MHz revision) and bits 7:0 the metal revision (1). The RTL change is one more case in the read select and one term less in the refusal.
+
+Refusal. The register file computes the refusal of an address phase once, from ``ahb_haddr``, ``ahb_hsize`` and the index decode, and synthesis gives it two nets: the refusal itself, which feeds the response registers (``ahb_hreadyout``, ``ahb_hresp``) and the registered refusal, and its complement, which feeds the wait-state register. The refusal term cannot be split in the netlist, since the part "index above COMMIT" is merged with the rest, so the change keeps it whole and excepts the exact word access of 0x2C from it:
+
+    refused_new = refused AND NOT match,   match = (ahb_haddr[11:0] = 0x02C) AND (ahb_hsize = 3'b010)
+
+``match`` has 15 inputs: eleven that must be zero (address bits 11 to 6, 4, 1 and 0, size bits 2 and 0) and four that must be one (address bits 5, 3 and 2, size bit 1). On the spares:
+
+- n1 = NAND4(a5, a3, a2, s1), low when the four ones are present;
+- z1 = NOR4(a11, a10, a9, a8), z2 = NOR4(a7, a6, a4, a1), z3 = NOR4(a0, s2, s0, n1);
+- nmatch = NAND4(z1, z2, z3, z3), the fourth input joined to the third;
+- accept_new = NAND2(refused, nmatch), which takes all loads of the old complement;
+- refused_new = INV(accept_new), which takes all loads of the old refusal net.
+
+That is seven gates: three NOR4, two NAND4, one NAND2 and one inverter, from at least three clusters, and five gate levels on the refusal paths. The gate that drove the old complement keeps its place with its output open.
+
+Read data. The read select takes ``read_index`` (the address index, or the registered index during a wait state), and index 11 reads zero today, so VERSION is an OR into each read-data bit that is one:
+
+- ndec = NAND4(ri3, INV(ri2), ri1, ri0), low for index 11, driven through a spare ``buf_4`` to the read-data registers, which lie up to 530 um apart;
+- for each bit b that is one: D_b,new = NAND2(INV(D_b), ndec), that is D_b OR dec, from the bus cluster of bit b's register.
+
+The 119.04 MHz revision sets bits 0 and 8 to 12 (0x1F01), which takes six inverters and six NAND2, and the 122.88 MHz revision bits 0 and 13 (0x2001), two of each. With the decode (an inverter, a NAND4 and the buffer), the change takes 22 spares in the base revision and 14 in the late change. Reads that decode index 11 but are refused (0x2D, 0x6C, or 0x2C as a halfword) return ERROR as before, now with the VERSION value on ``ahb_hrdata``, which carries no defined value with ERROR.
+
+Timing. The refusal paths have 1.5 ns or more of setup slack and gain five gate levels at most. The decode branch of a read-data bit (index select, inverter, NAND4, buffer, NAND2) is about 1 ns at the slow corner, against 2.26 ns from the index select through the existing read select, so it sets no path. Each bit that is one gains an inverter and a NAND2 on its existing path, about 0.10 to 0.14 ns with the bus clusters (section "Timing at the bus registers"), which leaves about 0.3 ns on bit 13. The new wires get no fill keep-clear zone, so ``make fill-bound`` on the metal revisions times them with the fill taken as grounded. Hold slack only grows, since every new gate adds delay. The ECO record in runs/ gives the paths through the new logic before and after, at the slow and fast corners.
+
+The spare-cell layouts without the ECO answer 0x2C with ERROR, as release 1.1 does. Only the metal revisions answer it with ``VERSION``.
