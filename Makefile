@@ -29,6 +29,7 @@ include flow/fill.mk
 ci: model-check marker-summary-selftest place-digest-selftest
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) ci-place
+	$(MAKE) spare-selftest
 	$(MAKE) place-digest
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
 	@echo "ci: every step above ended without an error"

@@ -37,18 +37,18 @@ foreach name $clock_nets {
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup
 repair_hold $hold_margin
 
-# only new and resized cells move in legalization
+# only new and resized cells move in legalization, and every other cell gets its own status back, spares FIXED
+set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
 }
 
 # new, resized or moved cells lose the wires of their nets, which the router then mends
@@ -113,8 +113,10 @@ proc buffer_antenna_pins {report} {
   remove_fillers
   global_route -start_incremental
   set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set status {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
@@ -141,10 +143,8 @@ proc buffer_antenna_pins {report} {
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
   }
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/scan.tcl
-open_stage 3_3_place_gp.odb
+open_stage 3_4_place_spares.odb
 
 # the address, write-data and enable nets of the macros span two channels and both columns, so each pair of
 # macros facing each other across a channel gets a buffer of its own in the channel, and repair sees only the trunk
@@ -118,8 +118,16 @@ buffer_ports
 repair_design
 global_connect
 
-# legal placement
+# legal placement, then the spares stay where they are for good
 detailed_placement
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+utl::info FLW 404 "$fixed spare cells fixed"
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -129,5 +137,6 @@ estimate_parasitics -placement
 report_place_timing $reports/timing_place.txt
 report_densities $reports/density_place.txt
 report_units $reports/units_place.txt "after repair and detailed placement"
+report_spares $reports/spares_place.txt "after detailed placement"
 
 save_stage 3_place.odb

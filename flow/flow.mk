@@ -62,7 +62,12 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(call content_stamp,2_floorpla
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call content_stamp,3_3_place_gp,flow/global_place.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,3_3_place_gp,flow/global_place.tcl)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call content_stamp,3_place,flow/detail_place.tcl $(FLOW_SCRIPTS))
+# spare cells after global placement (plan, section "Spare cells")
+SPARES_ODB := $(RESULTS)/3_4_place_spares.odb
+$(SPARES_ODB): $(RESULTS)/3_3_place_gp.odb $(call content_stamp,3_4_place_spares,flow/spares.tcl $(FLOW_SCRIPTS))
+	$(call run_openroad,3_4_place_spares,flow/spares.tcl)
+
+$(RESULTS)/3_place.odb: $(SPARES_ODB) $(call content_stamp,3_place,flow/detail_place.tcl $(FLOW_SCRIPTS))
 	$(call run_openroad,3_place,flow/detail_place.tcl)
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content_stamp,4_1_cts,flow/clock.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(FLOW_SDC))
@@ -144,13 +149,35 @@ define check_floorplan
 	@echo "check_floorplan: $(PLACED_DB), starting from $(START_DB)"
 	@CHECK_DB=$(PLACED_DB) START_DB=$(START_DB) openroad -no_splash -exit -threads $(NUM_CORES) flow/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/check_floorplan.log; exit 1; }
-	@grep -E "^starting utilization|^chain" $(LOGS)/check_floorplan.log
+	@grep -E "^starting utilization|^chain|^spares" $(LOGS)/check_floorplan.log
 	@grep -A8 "^region" $(LOGS)/check_floorplan.log
 endef
 
 ci-place: $(GLOBAL_ODB) $(PLACED_ODB)
 	$(foreach sdc,$(MODE_SDC) $(firstword $(FLOW_SDC)),$(call check_place_with,$(sdc)))
 	$(check_floorplan)
+
+# the three spare checks are seen to fail on one spare input left untied: stitching, the floorplan check and the
+# chain trace of the scan shift simulation
+SPARE_TEST := build/selftest/spares
+.PHONY: spare-selftest
+spare-selftest: $(SPARES_ODB) $(PLACED_ODB)
+	@mkdir -p $(SPARE_TEST)
+	@CHECK_DB=$(SPARES_ODB) openroad -no_splash -exit -threads $(NUM_CORES) tests/spares/untie_stitch.tcl > $(SPARE_TEST)/stitch.log 2>&1; \
+	  grep -q "FLW-0106" $(SPARE_TEST)/stitch.log || { tail -5 $(SPARE_TEST)/stitch.log; echo "stitching passed an untied spare"; exit 1; }
+	@grep -h "selftest:\|FLW-0106" $(SPARE_TEST)/stitch.log
+	@CHECK_DB=$(PLACED_DB) START_DB=$(START_DB) CHECK_SPARE_UNTIE=1 openroad -no_splash -exit -threads $(NUM_CORES) flow/check_floorplan.tcl \
+	  > $(SPARE_TEST)/floorplan.log 2>&1; test $$? -eq 1 && grep -q "^FAIL: spare .* is not tied" $(SPARE_TEST)/floorplan.log || \
+	  { tail -5 $(SPARE_TEST)/floorplan.log; echo "the floorplan check passed an untied spare"; exit 1; }
+	@grep -h "^selftest:\|^FAIL: spare" $(SPARE_TEST)/floorplan.log
+	@echo "read_db $(PLACED_ODB)" > $(SPARE_TEST)/write_verilog.tcl; echo "write_verilog $(SPARE_TEST)/placed.v" >> $(SPARE_TEST)/write_verilog.tcl
+	@openroad -no_splash -exit $(SPARE_TEST)/write_verilog.tcl > $(SPARE_TEST)/write_verilog.log 2>&1
+	@python3 tb/gate/scan_chains.py untie-spare $(SPARE_TEST)/placed.v $(SPARE_TEST)/untied.v
+	@mkdir -p $(SPARE_TEST)/trace; python3 tb/gate/scan_chains.py trace $(SPARE_TEST)/untied.v $(SPARE_TEST)/trace > $(SPARE_TEST)/trace.log; \
+	  test $$? -eq 1 && grep -q "^FAIL spare .* is not connected" $(SPARE_TEST)/trace.log || \
+	    { tail -5 $(SPARE_TEST)/trace.log; echo "the chain trace passed an untied spare"; exit 1; }
+	@grep -h "^FAIL spare" $(SPARE_TEST)/trace.log
+	@echo "spare checks: stitching, the floorplan check and the chain trace each fail on an untied spare input"
 
 check-place:
 	$(foreach sdc,$(MODE_SDC) $(firstword $(FLOW_SDC)),$(call check_place_with,$(sdc)))

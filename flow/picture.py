@@ -5,7 +5,7 @@ import pya
 colours = {
     "u_regen_filter": 0x1f77b4, "u_estimator": 0xff7f0e, "u_spreader": 0x2ca02c, "u_subtractor": 0xd62728,
     "u_sequencer": 0x9467bd, "u_ahb_regs": 0x8c564b, "u_cdc": 0xe377c2, "u_rx_intake": 0xbcbd22,
-    "u_sym_intake": 0x17becf, "u_chip_buffer": 0x393b79, "u_sym_buffer": 0x637939,
+    "u_sym_intake": 0x17becf, "u_chip_buffer": 0x393b79, "u_sym_buffer": 0x637939, "spare": 0xff00ff,
 }
 other_colour = 0x909090
 path_colours = [0xd62728, 0xff7f0e, 0x2ca02c, 0x1f77b4, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22, 0x000000]

@@ -35,6 +35,9 @@ proc starting_utilization {{block ""}} {
 }
 
 proc unit_of {name} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   set slash [string first / $name]
   if {$slash < 0} {
     return top
@@ -99,6 +102,40 @@ proc report_units {file title} {
   close $handle
   dict set area total $total_area
   return $area
+}
+
+# spares by cell, with their share of the cells and cell area, fill and decap left out
+proc report_spares {file title} {
+  set count {}
+  set area {}
+  set cells 0
+  set cell_area 0.0
+  foreach inst [standard_cells] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(fill|decap)_} $master]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [cell_area_um2 $inst]}]
+    if {[string match spare_* [$inst getName]]} {
+      dict incr count $master
+      dict set area $master [expr {[lookup $area $master 0.0] + [cell_area_um2 $inst]}]
+    }
+  }
+  set handle [open $file w]
+  puts $handle $title
+  puts $handle [format "%-18s %6s %10s" cell count area_um2]
+  set spares 0
+  set spare_area 0.0
+  foreach master [lsort [dict keys $count]] {
+    puts $handle [format "%-18s %6d %10.1f" $master [dict get $count $master] [dict get $area $master]]
+    incr spares [dict get $count $master]
+    set spare_area [expr {$spare_area + [dict get $area $master]}]
+  }
+  puts $handle [format "%-18s %6d %10.1f" total $spares $spare_area]
+  puts $handle [format "spares are %.2f%% of %d cells and %.2f%% of %.0f um2 of cell area" \
+    [expr {100.0 * $spares / max($cells, 1)}] $cells [expr {100.0 * $spare_area / max($cell_area, 1.0)}] $cell_area]
+  close $handle
 }
 
 # regions follow the placed macros, with a channel wherever two rows face each other with their pins

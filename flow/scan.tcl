@@ -207,12 +207,76 @@ proc remove_dead_driver {net} {
   }
 }
 
+# spare cells
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+proc spare_cluster {inst} {
+  regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+# spares that a metal revision has wired into logic, one name a line, from the file in USED_SPARES
+proc used_spares {} {
+  set used {}
+  if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set handle [open $::env(USED_SPARES)]
+    foreach name [split [read $handle] \n] {
+      if {[string trim $name] ne ""} {
+        dict set used [string trim $name] 1
+      }
+    }
+    close $handle
+  }
+  return $used
+}
+
+# every unused spare has each input on a tie cell of its own cluster and each output open
+proc spare_tie_failures {} {
+  set used [used_spares]
+  set failures {}
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst] || [string match sg13g2_tie* [[$inst getMaster] getName]] || [dict exists $used [$inst getName]]} {
+      continue
+    }
+    incr checked
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[$mterm getName]"
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend failures "$pin drives [$net getName]"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_iterm $net]}]
+      if {$driver eq "NULL"} {
+        lappend failures "$pin is not tied"
+      } elseif {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] || ![is_spare [$driver getInst]] ||
+                [spare_cluster [$driver getInst]] ne [spare_cluster $inst]} {
+        lappend failures "$pin is driven by [[$driver getInst] getName], not a tie of its cluster"
+      }
+    }
+  }
+  return [list $checked $failures]
+}
+
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
+  lassign [spare_tie_failures] checked failures
+  if {[llength $failures]} {
+    utl::error FLW 106 "[llength $failures] spare pins not tied or not open, first [lindex $failures 0]"
+  }
   set domains {}
   set members {}
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     lassign [clock_source [$inst findITerm CLK]] clock inverted

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -14,6 +15,14 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 PLAIN_SEQUENTIAL = re.compile(r"sg13g2_(df|dl[hl]|lgcp)")
 MACRO = re.compile(r"RM_IHPSG13_")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+SPARE = re.compile(r"spare_([^_]+)_")
+SUPPLY_PINS = {"VDD", "VSS"}
+SPARE_INPUTS = {
+    "sg13g2_inv_1": "A", "sg13g2_nand2_1": "A B", "sg13g2_nor2_1": "A B", "sg13g2_nand4_1": "A B C D",
+    "sg13g2_nor4_1": "A B C D", "sg13g2_a21oi_1": "A1 A2 B1", "sg13g2_o21ai_1": "A1 A2 B1", "sg13g2_xor2_1": "A B",
+    "sg13g2_mux2_1": "A0 A1 S", "sg13g2_buf_4": "A", "sg13g2_sdfrbp_1": "CLK D RESET_B SCD SCE",
+}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z", "A_DOUT"}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",
@@ -236,9 +245,50 @@ def describe(item):
     return item[1] if item[0] == "port" else f"{item[0].name}.{item[1]}"
 
 
+def used_spares():
+    path = os.environ.get("USED_SPARES", "")
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+# spares stay off the chains; every unused one has each input on a tie of its own cluster and each output open
+def spare_failures(netlist):
+    failures = []
+    used = used_spares()
+    checked = 0
+    for name, instance in sorted(netlist.instances.items()):
+        cluster = SPARE.match(name)
+        if not cluster or TIE.match(instance.master) or name in used:
+            continue
+        checked += 1
+        for pin, net in sorted(instance.pins.items()):
+            if pin in SUPPLY_PINS:
+                continue
+            if pin in OUTPUT_PINS:
+                if netlist.loads.get(net) or netlist.outputs_on.get(net):
+                    failures.append(f"spare {name}.{pin} drives {net}")
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None:
+                failures.append(f"spare {name}.{pin} is not tied")
+            elif not TIE.match(driver[0].master) or not SPARE.match(driver[0].name) \
+                    or SPARE.match(driver[0].name).group(1) != cluster.group(1):
+                failures.append(f"spare {name}.{pin} is driven by {driver[0].name}, not a tie of its cluster")
+        if instance.master not in SPARE_INPUTS:
+            failures.append(f"spare {name} is a {instance.master}, which is no spare type")
+            continue
+        for pin in SPARE_INPUTS[instance.master].split():
+            if pin not in instance.pins:
+                failures.append(f"spare {name}.{pin} is not connected")
+    return checked, failures
+
+
 def trace(netlist):
     failures = []
-    flops = sorted(name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.master))
+    flops = sorted(name for name, instance in netlist.instances.items()
+                   if SCAN_FLOP.match(instance.master) and not SPARE.match(name))
     for name, instance in netlist.instances.items():
         if PLAIN_SEQUENTIAL.match(instance.master):
             failures.append(f"{name} ({instance.master}) is not a scan flop")
@@ -302,6 +352,8 @@ def trace(netlist):
     # scan enables straight from the port, and test_mode into no flop
     enables = 0
     for name, instance in netlist.instances.items():
+        if SPARE.match(name):
+            continue
         if SCAN_FLOP.match(instance.master) or CLOCK_GATE.match(instance.master):
             source, inverted = netlist.source(instance.pins.get("SCE"))
             if source != "scan_en" or inverted:
@@ -313,6 +365,9 @@ def trace(netlist):
     for pin in registered:
         failures.append(f"test_mode is registered at {pin}")
 
+    checked, found = spare_failures(netlist)
+    failures += found
+    print(f"spares: {checked} unused spare cells checked for ties")
     return chains, flops, enables, failures
 
 
@@ -385,6 +440,24 @@ def break_chain(netlist, chain_number, position, output):
           f"so {skipped.name} (position {position - 1}) is left off the chain")
 
 
+def untie_spare(netlist, output):
+    spares = [instance for name, instance in sorted(netlist.instances.items())
+              if SPARE.match(name) and not TIE.match(instance.master) and name not in used_spares()]
+    if not spares:
+        raise Failure("the netlist has no unused spare to untie")
+    spare = spares[0]
+    pin = sorted(pin for pin in spare.pins if pin not in OUTPUT_PINS and pin not in SUPPLY_PINS)[0]
+    start, end = spare.span
+    statement = netlist.text[start:end]
+    pattern = re.compile(r"\." + pin + r"\(\s*[^)]*?\s*\)")
+    if len(pattern.findall(statement)) != 1:
+        raise Failure(f"no single {pin} connection in {spare.name}")
+    statement = pattern.sub(f".{pin}()", statement)
+    with open(output, "w") as handle:
+        handle.write(netlist.text[:start] + statement + netlist.text[end:])
+    print(f"untied copy: {spare.name}.{pin} left open")
+
+
 def write_simulation_copy(netlist, output):
     pieces = []
     last = 0
@@ -430,6 +503,9 @@ def main():
     break_command.add_argument("output")
     break_command.add_argument("--chain", type=int, default=3)
     break_command.add_argument("--position", type=int, default=700)
+    untie_command = commands.add_parser("untie-spare")
+    untie_command.add_argument("netlist")
+    untie_command.add_argument("output")
     copy_command = commands.add_parser("simcopy")
     copy_command.add_argument("netlist")
     copy_command.add_argument("output")
@@ -442,6 +518,9 @@ def main():
         netlist = Netlist(arguments.netlist)
         if arguments.command == "break":
             break_chain(netlist, arguments.chain, arguments.position, arguments.output)
+            return 0
+        if arguments.command == "untie-spare":
+            untie_spare(netlist, arguments.output)
             return 0
         if arguments.command == "simcopy":
             write_simulation_copy(netlist, arguments.output)
