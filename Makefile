@@ -25,9 +25,11 @@ include flow/eco.mk
 include flow/evidence.mk
 include flow/extra.mk
 include flow/fill.mk
+include flow/metal_rtl.mk
 
 ci: model-check marker-summary-selftest place-digest-selftest
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+	$(MAKE) metal-bench
 	$(MAKE) ci-place
 	$(MAKE) spare-selftest
 	$(MAKE) place-digest
