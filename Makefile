@@ -25,6 +25,7 @@ include flow/eco.mk
 include flow/evidence.mk
 include flow/extra.mk
 include flow/fill.mk
+include flow/metal.mk
 include flow/metal_rtl.mk
 
 ci: model-check marker-summary-selftest place-digest-selftest

@@ -736,23 +736,22 @@ Refusal. The register file computes the refusal of an address phase once, from `
 
     refused_new = refused AND NOT match,   match = (ahb_haddr[11:0] = 0x02C) AND (ahb_hsize = 3'b010)
 
-``match`` has 15 inputs: eleven that must be zero (address bits 11 to 6, 4, 1 and 0, size bits 2 and 0) and four that must be one (address bits 5, 3 and 2, size bit 1). On the spares:
+``match`` has 15 inputs: eleven that must be zero (address bits 11 to 6, 4, 1 and 0, size bits 2 and 0) and four that must be one (address bits 5, 3 and 2, size bit 1). Mapped from the ports, it takes seven spares (three NOR4, two NAND4, a NAND2 and an inverter) and adds loads to all 15 input nets, which run from the south pins to the index select 530 um away and would all be rerouted. The address decode that synthesis made for the refusal already holds five terms that are all zero exactly for this access, on nets near the pins: ``hsize[2] | haddr[10] | haddr[11]``, ``NOT(NOT haddr[7] AND NOT haddr[9] AND NOT haddr[6] AND hsize[1])``, ``hsize[0] | haddr[0] | haddr[1] | haddr[8]``, ``NOT(haddr[5] AND NOT haddr[4])`` and ``NOT(haddr[3] AND haddr[2])``. The change therefore takes ``match`` as the NOR of these five terms:
 
-- n1 = NAND4(a5, a3, a2, s1), low when the four ones are present;
-- z1 = NOR4(a11, a10, a9, a8), z2 = NOR4(a7, a6, a4, a1), z3 = NOR4(a0, s2, s0, n1);
-- nmatch = NAND4(z1, z2, z3, z3), the fourth input joined to the third;
+- p = NOR2(the two index terms), q = NOR4(the three other terms, the fourth input joined to the third);
+- nmatch = NAND2(p, q);
 - accept_new = NAND2(refused, nmatch), which takes all loads of the old complement;
 - refused_new = INV(accept_new), which takes all loads of the old refusal net.
 
-That is seven gates: three NOR4, two NAND4, one NAND2 and one inverter, from at least three clusters, and five gate levels on the refusal paths. The gate that drove the old complement keeps its place with its output open.
+That is five gates (a NOR2, a NOR4, two NAND2 and an inverter) and four gate levels on the refusal paths, and only the five terms' nets gain a load. The gate that drove the old complement keeps its place with its output open. The ECO script finds the terms by their synthesized names, and the sign-off's ``equiv`` item proves the result against the patched RTL.
 
 Read data. The read select takes ``read_index`` (the address index, or the registered index during a wait state), and index 11 reads zero today, so VERSION is an OR into each read-data bit that is one:
 
 - ndec = NAND4(ri3, INV(ri2), ri1, ri0), low for index 11, driven through a spare ``buf_4`` to the read-data registers, which lie up to 530 um apart;
 - for each bit b that is one: D_b,new = NAND2(INV(D_b), ndec), that is D_b OR dec, from the bus cluster of bit b's register.
 
-The 119.04 MHz revision sets bits 0 and 8 to 12 (0x1F01), which takes six inverters and six NAND2, and the 122.88 MHz revision bits 0 and 13 (0x2001), two of each. With the decode (an inverter, a NAND4 and the buffer), the change takes 22 spares in the base revision and 14 in the late change. Reads that decode index 11 but are refused (0x2D, 0x6C, or 0x2C as a halfword) return ERROR as before, now with the VERSION value on ``ahb_hrdata``, which carries no defined value with ERROR.
+The 119.04 MHz revision sets bits 0 and 8 to 12 (0x1F01), which takes six inverters and six NAND2, and the 122.88 MHz revision bits 0 and 13 (0x2001), two of each. With the decode (an inverter, a NAND4 and the buffer), the change takes 20 spares in the base revision and 12 in the late change. Reads that decode index 11 but are refused (0x2D, 0x6C, or 0x2C as a halfword) return ERROR as before, now with the VERSION value on ``ahb_hrdata``, which carries no defined value with ERROR.
 
-Timing. The refusal paths have 1.5 ns or more of setup slack and gain five gate levels at most. The decode branch of a read-data bit (index select, inverter, NAND4, buffer, NAND2) is about 1 ns at the slow corner, against 2.26 ns from the index select through the existing read select, so it sets no path. Each bit that is one gains an inverter and a NAND2 on its existing path, about 0.10 to 0.14 ns with the bus clusters (section "Timing at the bus registers"), which leaves about 0.3 ns on bit 13. The new wires get no fill keep-clear zone, so ``make fill-bound`` on the metal revisions times them with the fill taken as grounded. Hold slack only grows, since every new gate adds delay. The ECO record in runs/ gives the paths through the new logic before and after, at the slow and fast corners.
+Timing. The refusal paths have 1.5 ns or more of setup slack and gain four gate levels. The decode branch of a read-data bit (index select, inverter, NAND4, buffer, NAND2) is about 1 ns at the slow corner, against 2.26 ns from the index select through the existing read select, so it sets no path. Each bit that is one gains an inverter and a NAND2 on its existing path, about 0.10 to 0.14 ns with the bus clusters (section "Timing at the bus registers"), which leaves about 0.3 ns on bit 13. The new wires get no fill keep-clear zone, so ``make fill-bound`` on the metal revisions times them with the fill taken as grounded. Hold slack only grows, since every new gate adds delay. The ECO record in runs/ gives the paths through the new logic before and after, at the slow and fast corners.
 
 The spare-cell layouts without the ECO answer 0x2C with ERROR, as release 1.1 does. Only the metal revisions answer it with ``VERSION``.
