@@ -94,62 +94,63 @@ def write_patches(arguments):
     return 0
 
 
-def splice(arguments):
-    with open(arguments.patched) as handle:
-        patched = handle.read()
+def wire_commands(name, entry):
+    # the routing of one net as wire encoder calls, in the DEF's own order of paths, points, vias and patches
+    lines = [f"rewire {{{name}}}"]
+    tokens = TOKEN.findall(entry)
+    position = tokens.index("ROUTED") if "ROUTED" in tokens else len(tokens)
+    in_path = False
+    x = y = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("ROUTED", "NEW"):
+            lines.append(f"  $encoder newPath [$tech findLayer {tokens[position + 1]}] ROUTED")
+            in_path = True
+            position += 2
+        elif token == "(" and in_path:
+            close = tokens.index(")", position)
+            values = tokens[position + 1:close]
+            if len(values) not in (2, 3) or (x is None and "*" in values[:2]):
+                raise ValueError(f"unparsed point in {name}")
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            lines.append(f"  $encoder addPoint {x} {y}" + (f" {values[2]}" if len(values) == 3 else ""))
+            position = close + 1
+        elif token == "RECT":
+            lines.append("  $encoder addRect " + " ".join(tokens[position + 2:position + 6]))
+            position += 7
+        elif token in (";", "+"):
+            if token == "+" and position + 1 < len(tokens) and tokens[position + 1] not in ("ROUTED",):
+                in_path = False
+            position += 1
+        elif token in ("MASK", "STYLE", "TAPERRULE", "VIRTUAL", "SHAPE"):
+            raise ValueError(f"{token} in {name} is not read")
+        elif token == "TAPER":
+            position += 1
+        elif in_path:
+            lines.append(f"  add_via {{{token}}}")
+            position += 1
+        else:
+            position += 1
+    lines.append("  $encoder end")
+    return lines
+
+
+def write_wires(arguments):
     with open(arguments.routed) as handle:
         routed = handle.read()
-    changed = read_names(arguments.changed)
-
+    nets = read_names(arguments.nets)
     start, end = sections(routed, "NETS")
-    routed_entries = {name: entry for name, entry in net_entries(routed[start.end():end.start()]) if name in changed}
-    missing = changed - set(routed_entries)
-    if missing:
-        raise ValueError(f"{len(missing)} changed nets not in the routed DEF, first {sorted(missing)[0]}")
-    unrouted = [name for name, entry in routed_entries.items() if "ROUTED" not in entry and len(entry.split("(")) > 2]
-    if unrouted:
-        raise ValueError(f"{len(unrouted)} changed nets left unrouted, first {unrouted[0]}")
-
-    start, end = sections(patched, "NETS")
-    pieces = []
-    replaced = 0
-    for name, entry in net_entries(patched[start.end():end.start()]):
-        if name in changed:
-            pieces.append(routed_entries[name])
-            replaced += 1
-        else:
-            pieces.append(entry)
-    if replaced != len(changed):
-        raise ValueError(f"{replaced} of {len(changed)} changed nets found in the patched DEF")
-    result = patched[:start.end()] + "\n" + "".join(pieces) + patched[end.start():]
-
-    # vias that the router made for the change
-    vias = {}
-    if re.search(r"^VIAS \d+ ;", routed, re.M):
-        via_start, via_end = sections(routed, "VIAS")
-        for block in re.findall(r"^\s*- .*?;\s*$", routed[via_start.end():via_end.start()], re.M | re.S):
-            vias[block.split()[1]] = block
-    used = set()
-    for entry in routed_entries.values():
-        used.update(TOKEN.findall(entry))
-    needed = {name: block for name, block in vias.items() if name in used}
-    if needed:
-        if re.search(r"^VIAS \d+ ;", result, re.M):
-            via_start, via_end = sections(result, "VIAS")
-            present = {block.split()[1] for block in re.findall(r"^\s*- .*?;\s*$", result[via_start.end():via_end.start()], re.M | re.S)}
-            added = [block for name, block in sorted(needed.items()) if name not in present]
-            count = len(present) + len(added)
-            result = (result[:via_start.start()] + f"VIAS {count} ;\n" + result[via_start.end():via_end.start()].lstrip("\n")
-                      + "".join(line if line.endswith("\n") else line + "\n" for line in added) + result[via_end.start():])
-        else:
-            components = re.search(r"^COMPONENTS \d+ ;", result, re.M)
-            added = sorted(needed.values())
-            result = (result[:components.start()] + f"VIAS {len(added)} ;\n"
-                      + "".join(line if line.endswith("\n") else line + "\n" for line in added) + "END VIAS\n\n"
-                      + result[components.start():])
+    found = 0
     with open(arguments.output, "w") as handle:
-        handle.write(result)
-    print(f"{replaced} changed nets spliced into {arguments.output}, {len(needed)} vias of the router's")
+        for name, entry in net_entries(routed[start.end():end.start()]):
+            if plain(name) in nets:
+                raw = entry.split()[1]
+                handle.write("\n".join(wire_commands(raw, entry)) + "\n")
+                found += 1
+    if found != len(nets):
+        raise ValueError(f"{found} of {len(nets)} routed nets found in {arguments.routed}")
+    print(f"wiring of {found} nets as encoder calls in {arguments.output}")
     return 0
 
 
@@ -161,14 +162,15 @@ def main():
     command.add_argument("changed")
     command.add_argument("output")
     command.add_argument("--changed-only", action="store_true")
-    command = commands.add_parser("splice")
-    command.add_argument("patched")
+    command = commands.add_parser("wires")
     command.add_argument("routed")
-    command.add_argument("changed")
+    command.add_argument("nets")
     command.add_argument("output")
     arguments = parser.parse_args()
     try:
-        return write_patches(arguments) if arguments.command == "patches" else splice(arguments)
+        if arguments.command == "patches":
+            return write_patches(arguments)
+        return write_wires(arguments)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL {arguments.command}: {error}")
         return 1

@@ -6,10 +6,12 @@ EXTRA_CORES ?= 4
 KIT_RULE_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 REVISION_GDS_base := build/flow/results/ihp-sg13g2/nandina_slic/base/6_final.gds
 REVISION_GDS_eco := build/flow/results/ihp-sg13g2/nandina_slic/eco/6_final.gds
+REVISION_GDS_metal1 := build/flow/results/ihp-sg13g2/nandina_slic/metal1/6_final.gds
+REVISION_GDS_eco_metal1 := build/flow/results/ihp-sg13g2/nandina_slic/eco_metal1/6_final.gds
 EXTRA_CONFIG_base := signoff/nandina_slic_extra_drc.toml
 EXTRA_CONFIG_eco := signoff/nandina_slic_eco_extra_drc.toml
 
-.PHONY: marker-summary-selftest extra-checks extra-drc-base extra-drc-eco antenna-strict-base antenna-strict-eco
+.PHONY: marker-summary-selftest extra-checks extra-drc-base extra-drc-eco $(addprefix antenna-strict-,base eco metal1 eco_metal1)
 
 extra-checks: extra-drc-base extra-drc-eco antenna-strict-base antenna-strict-eco
 
@@ -35,7 +37,8 @@ antenna-strict-$(1): $(EXTRA_OUT)/antenna_strict.drc
 	  echo "exit $$$$?" >> $(EXTRA_OUT)/antenna_$(1).txt; cat $(EXTRA_OUT)/antenna_$(1).txt
 endef
 
-$(foreach revision,base eco,$(eval $(call extra_drc,$(revision)))$(eval $(call antenna_strict,$(revision))))
+$(foreach revision,base eco,$(eval $(call extra_drc,$(revision))))
+$(foreach revision,base eco metal1 eco_metal1,$(eval $(call antenna_strict,$(revision))))
 
 # the marker count is seen to fail on a marker over the allowance (exit 1) and on a report without items (exit 2),
 # and to pass on one within it

@@ -179,6 +179,13 @@ spare-selftest: $(SPARES_ODB) $(PLACED_ODB)
 	@grep -h "^FAIL spare" $(SPARE_TEST)/trace.log
 	@echo "spare checks: stitching, the floorplan check and the chain trace each fail on an untied spare input"
 
+# the spare checks alone, on any database of the flow (the floorplan check reads placed ones only)
+SPARE_DB ?= $(RESULTS)/6_final.odb
+.PHONY: check-spares
+check-spares:
+	@CHECK_DB=$(SPARE_DB) openroad -no_splash -exit -threads $(NUM_CORES) flow/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^spares|^FAIL|^check_spares" $(LOGS)/check_spares.log; exit $$status
+
 check-place:
 	$(foreach sdc,$(MODE_SDC) $(firstword $(FLOW_SDC)),$(call check_place_with,$(sdc)))
 

@@ -33,18 +33,23 @@ $$($(1)_WORK)/patched.def: $(METAL_START_$(1)) flow/metal_eco.tcl $(METAL_SCRIPT
 # the changed nets routed in a scratch session from the DEF, every other net held as special wiring
 $$($(1)_WORK)/routed.def: $$($(1)_WORK)/patched.def flow/metal_route.tcl flow/def_patches.py
 	@python3 flow/def_patches.py patches $$< $$($(1)_WORK)/changed_nets.txt $$($(1)_WORK)/patches.txt
-	@echo "$(1): openroad flow/metal_route.tcl"
-	@METAL_DEF=$$< METAL_OUT=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
-	  openroad -no_splash -exit -threads $(NUM_CORES) flow/metal_route.tcl > $$($(1)_LOGS)/metal_route.log 2>&1 || \
-	  { tail -20 $$($(1)_LOGS)/metal_route.log; exit 1; }
-	@grep -E "FLW-1011|DRT-0198|Number of violations" $$($(1)_LOGS)/metal_route.log | tail -3
+	@rm -f $$($(1)_WORK)/neighbours.txt $$($(1)_WORK)/neighbour_layers.txt
+	@for pass in 1 2 3; do \
+	  echo "$(1): openroad flow/metal_route.tcl, pass $$$$pass"; rm -f $$($(1)_WORK)/again; \
+	  METAL_DEF=$$< METAL_OUT=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/metal_route.tcl > $$($(1)_LOGS)/metal_route_$$$$pass.log 2>&1 || \
+	    { tail -20 $$($(1)_LOGS)/metal_route_$$$$pass.log; exit 1; }; \
+	  grep -h "FLW-1011\|FLW-1013" $$($(1)_LOGS)/metal_route_$$$$pass.log; \
+	  grep -h "Number of violations" $$($(1)_LOGS)/metal_route_$$$$pass.log | tail -1; \
+	  test -f $$($(1)_WORK)/again || break; \
+	done; test ! -f $$($(1)_WORK)/again || { echo "$(1): held nets still in violations after three passes"; exit 1; }
 
 # their wiring spliced into the patched design, fill taken out where it meets the new wires
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_WORK)/routed.def flow/metal_finish.tcl flow/metal_fill.tcl flow/def_patches.py
-	@python3 flow/def_patches.py patches $$< $$($(1)_WORK)/changed_nets.txt $$($(1)_WORK)/patches_changed.txt --changed-only
-	@python3 flow/def_patches.py splice $$($(1)_WORK)/patched.def $$< $$($(1)_WORK)/changed_nets.txt $$($(1)_WORK)/spliced.def
+	@python3 flow/def_patches.py patches $$< $$($(1)_WORK)/routed_nets.txt $$($(1)_WORK)/patches_changed.txt --changed-only
+	@python3 flow/def_patches.py wires $$< $$($(1)_WORK)/routed_nets.txt $$($(1)_WORK)/wires.tcl
 	@echo "$(1): openroad flow/metal_finish.tcl"
-	@METAL_DEF=$$($(1)_WORK)/spliced.def METAL_OUT=$$($(1)_WORK) \
+	@METAL_PATCHED=$$($(1)_WORK)/patched.odb METAL_OUT=$$($(1)_WORK) \
 	  RESULTS_DIR=$$($(1)_RESULTS) REPORTS_DIR=$$($(1)_REPORTS) NUM_CORES=$(NUM_CORES) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) flow/metal_finish.tcl > $$($(1)_LOGS)/metal_finish.log 2>&1 || \
 	  { tail -20 $$($(1)_LOGS)/metal_finish.log; exit 1; }
@@ -57,6 +62,12 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb flow/gds_no_timestamp
 layer-compare-$(1): $$($(1)_RESULTS)/6_final.gds
 	@klayout -zz -rd before=$$(dir $(METAL_START_$(1)))6_final.gds -rd after=$$< -rd report=$$($(1)_REPORTS)/layer_compare.txt \
 	  -r flow/layer_compare.py > $$($(1)_LOGS)/layer_compare.log 2>&1; status=$$$$?; cat $$($(1)_REPORTS)/layer_compare.txt; exit $$$$status
+
+# scan shift and four-state simulation of the metal netlist, with the used spares out of the tie check
+.PHONY: metal-gate-$(1)
+metal-gate-$(1): $$($(1)_RESULTS)/6_final.odb
+	@USED_SPARES=$$($(1)_WORK)/used_spares.txt bash tb/gate/run.sh scan-shift $$($(1)_RESULTS)/6_final.v build/gate/$(1)/scan_shift
+	@bash tb/gate/run.sh four-state $$($(1)_RESULTS)/6_final.v build/gate/$(1)/four_state
 
 $(1): layer-compare-$(1)
 endef
@@ -117,3 +128,22 @@ $$($(1)_HANDOFF)/nandina_slic_pins.csv: $$($(1)_RESULTS)/6_final.gds $$($(1)_RES
 	@ls $$($(1)_HANDOFF)
 endef
 $(foreach variant,$(METAL_VARIANTS),$(eval $(call metal_handoff,$(variant))))
+
+# the bus paths through the change, before (the start) and after, with the fill grounded
+define metal_paths
+.PHONY: metal-paths-$(1)
+metal-paths-$(1): fill-bound-$(1) fill-bound-$(2)
+	@for side in $(2):$(3) $(1):$$($(1)_REPORTS); do \
+	  name=$$$${side%%:*}; reports=$$$${side#*:}; \
+	  PATHS_DB=$(METAL_ROOT)/$$$$name/6_final.odb PATHS_SPEF=$$$$reports/fill_bound PATHS_SDC=$(4) \
+	    PATHS_REPORT=$$($(1)_REPORTS)/paths_$$$$name.txt RESULTS_DIR=$$($(1)_RESULTS) REPORTS_DIR=$$($(1)_REPORTS) \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/metal_paths.tcl > $$($(1)_LOGS)/paths_$$$$name.log 2>&1 || \
+	    { tail -20 $$($(1)_LOGS)/paths_$$$$name.log; exit 1; }; \
+	done
+	@paste -d' ' $$($(1)_REPORTS)/paths_$(2).txt $$($(1)_REPORTS)/paths_$(1).txt | \
+	  awk 'NR <= 2 { print; next } { printf "%-22s before %8s %8s %8s  after %8s %8s %8s\n", $$$$1, $$$$3, $$$$4, $$$$5, $$$$8, $$$$9, $$$$10 }' \
+	  > $$($(1)_REPORTS)/paths.txt
+	@cat $$($(1)_REPORTS)/paths.txt
+endef
+$(eval $(call metal_paths,metal1,base,$(REPORTS),constraints/nandina_slic_func.sdc))
+$(eval $(call metal_paths,eco_metal1,eco,$(ECO_REPORTS),constraints/nandina_slic_eco_func.sdc))

@@ -81,6 +81,47 @@ proc take_spare {kind cluster_pattern items} {
   return $best
 }
 
+# the nearest cluster that still holds every type of a group of gates, so that the group's own wires stay short
+proc take_cluster {kinds items} {
+  set points [pin_points $items]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set free {}
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind] && ![dict exists $::used [$inst getName]]} {
+      dict lappend free $cluster $kind
+      dict lappend places $cluster [location $inst]
+    }
+  }
+  set best ""
+  set best_distance inf
+  dict for {cluster available} $free {
+    set enough 1
+    foreach kind [lsort -unique $kinds] {
+      if {[llength [lsearch -all -exact $available $kind]] < [llength [lsearch -all -exact $kinds $kind]]} {
+        set enough 0
+      }
+    }
+    if {!$enough} {
+      continue
+    }
+    set cells [dict get $places $cluster]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $cells {lindex $point 0}]] / [llength $cells]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $cells {lindex $point 1}]] / [llength $cells]}]
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1006 "no cluster holds $kinds unused"
+  }
+  utl::info FLW 1007 [format "cluster %s for %s, %.1f um from the middle of its pins" $best $kinds [ord::dbu_to_microns [expr {round($best_distance)}]]]
+  return $best
+}
+
 # inputs from nets, off their ties; the output drives a new net
 set changed {}
 proc mark {net} {
@@ -128,15 +169,17 @@ set index_low [net_named u_ahb_regs/_0056_]
 set refused [net_named u_ahb_regs/_0413_]
 set accepted [net_named u_ahb_regs/_0063_]
 
-set gate [take_spare nor2 {\d+} [list $index_high $index_low]]
+set cluster [take_cluster {nor2 nor4 nand2 nand2 inv} \
+  [concat [list $index_high $index_low $size_high $middle_bits $low_bits $refused] [loads $accepted] [loads $refused]]]
+set gate [take_spare nor2 $cluster [list $index_high $index_low]]
 set index_ok [wire_gate $gate [list A $index_high B $index_low] version_index_ok]
-set gate [take_spare nor4 {\d+} [list $size_high $middle_bits $low_bits]]
+set gate [take_spare nor4 $cluster [list $size_high $middle_bits $low_bits]]
 set rest_ok [wire_gate $gate [list A $size_high B $middle_bits C $low_bits D $low_bits] version_rest_ok]
-set gate [take_spare nand2 {\d+} [list $index_ok $rest_ok]]
+set gate [take_spare nand2 $cluster [list $index_ok $rest_ok]]
 set no_match [wire_gate $gate [list A $index_ok B $rest_ok] version_no_match]
-set accept_gate [take_spare nand2 {\d+} [concat [list $refused $no_match] [loads $accepted]]]
+set accept_gate [take_spare nand2 $cluster [concat [list $refused $no_match] [loads $accepted]]]
 set accept_new [wire_gate $accept_gate [list A $refused B $no_match] version_accepted]
-set refuse_gate [take_spare inv {\d+} [concat [list $accept_new] [loads $refused]]]
+set refuse_gate [take_spare inv $cluster [concat [list $accept_new] [loads $refused]]]
 set refused_new [wire_gate $refuse_gate [list A $accept_new] version_refused]
 move_loads $accepted $accept_new {}
 move_loads $refused $refused_new [list $accept_gate]
@@ -144,11 +187,12 @@ move_loads $refused $refused_new [list $accept_gate]
 # read data: the decode of index 11 into every bit that is one
 set index [lmap k {0 1 2 3} {net_named "u_ahb_regs/read_index\\\[$k\\\]"}]
 set registers [lmap bit $bits {port_register "ahb_hrdata\[$bit\]"}]
-set gate [take_spare inv {\d+} [list [lindex $index 2]]]
+set cluster [take_cluster {inv nand4 buf} $index]
+set gate [take_spare inv $cluster [list [lindex $index 2]]]
 set index_2_low [wire_gate $gate [list A [lindex $index 2]] version_index_2_low]
-set gate [take_spare nand4 {\d+} [list [lindex $index 0] [lindex $index 1] [lindex $index 3] $index_2_low]]
+set gate [take_spare nand4 $cluster [list [lindex $index 0] [lindex $index 1] [lindex $index 3] $index_2_low]]
 set decode_low [wire_gate $gate [list A [lindex $index 3] B $index_2_low C [lindex $index 1] D [lindex $index 0]] version_decode_low]
-set gate [take_spare buf {\d+} [concat [list $decode_low] $registers]]
+set gate [take_spare buf $cluster [concat [list $decode_low] $registers]]
 set decode_spread [wire_gate $gate [list A $decode_low] version_decode]
 foreach bit $bits register $registers {
   set data [[$register findITerm D] getNet]

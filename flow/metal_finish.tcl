@@ -1,16 +1,41 @@
 source flow/setup.tcl
 source flow/metal_fill.tcl
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_def $::env(METAL_DEF)
+read_db $::env(METAL_PATCHED)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set out $::env(METAL_OUT)
 set dbu [$block getDbUnitsPerMicron]
 
+# the routed nets' wiring from the scratch session, encoded into this database so that every name and setting
+# of the signed-off database stays as it was
+set encoder [odb::dbWireEncoder]
+proc rewire {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1022 "routed net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $::encoder begin [odb::dbWire_create $net]
+}
+proc add_via {name} {
+  set via [$::tech findVia $name]
+  if {$via ne "NULL"} {
+    $::encoder addTechVia $via
+    return
+  }
+  set via [$::block findVia $name]
+  if {$via eq "NULL"} {
+    utl::error FLW 1023 "via $name is not in the database"
+  }
+  $::encoder addVia $via
+}
+source $out/wires.tcl
+
 # shapes of the rerouted nets, each grown by its layer's distance from fill
 set changed {}
-set handle [open $out/changed_nets.txt]
+set handle [open $out/routed_nets.txt]
 foreach name [split [read $handle] \n] {
   if {$name ne ""} {
     dict set changed [string map {\\ {}} $name] 1
