@@ -702,7 +702,7 @@ The floorplan check measures the rule on the placed design and fails above 100 u
 Timing at the bus registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-data registers of the bus (``ahb_hrdata``) have the least setup slack of the bus paths at the slow corner: 0.440 ns on bit 13 and 0.528 ns on bit 9 in release 1.1's base, by the sign-off's extraction and constraints. A trial on that database put an inverter and a NAND2 (the OR of one bit) at a distance d from each capture register, with the new wires' capacitance taken from the flow's fitted estimate and a fifth for detours, and without fill. The slack of bit 13 fell to 0.339 ns at d = 0, 0.298 ns at 25 um, 0.257 ns at 50 um and 0.175 ns at 100 um, and bit 9 to 0.427, 0.364, 0.300 and 0.175 ns. With the bus clusters within about 20 um of their registers, the OR costs 0.10 to 0.14 ns and leaves about 0.3 ns on every bit, against 0.175 ns with the grid alone. The refusal paths (from ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hready`` to the response registers) have 1.5 ns or more and take their spares from the grid.
+The read-data registers of the bus (``ahb_hrdata``) have the least setup slack of the bus paths at the slow corner: 0.440 ns on bit 13 and 0.528 ns on bit 9 in release 1.1's base, by the sign-off's extraction and constraints. A trial on that database put an inverter and a NAND2 (the OR of one bit) at a distance d from each capture register, with the new wires' capacitance taken from the flow's fitted estimate and a fifth for detours, and without fill. The slack of bit 13 fell to 0.339 ns at d = 0, 0.298 ns at 25 um, 0.257 ns at 50 um and 0.175 ns at 100 um, and bit 9 to 0.427, 0.364, 0.300 and 0.175 ns. With the bus clusters within about 20 um of their registers, the OR costs 0.10 to 0.14 ns and leaves about 0.3 ns on every bit, against 0.175 ns with the grid alone. The refusal paths (from ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hready`` to the response registers) take their one gate from the grid (section "Worked case: VERSION").
 
 Count and cost
 ~~~~~~~~~~~~~~
@@ -730,28 +730,19 @@ The sign-off configuration of each metal revision has a ``[frozen]`` table whose
 Worked case: VERSION
 ~~~~~~~~~~~~~~~~~~~~
 
-The change adds a read-only register ``VERSION`` at 0x2C ("Nandina-SLIC interface", section "AHB-Lite slave"): bits 15:8 give the core clock as a multiple of the chip rate (31 in the 119.04 MHz revision, 32 in the 122.88 MHz revision) and bits 7:0 the metal revision (1). The RTL change is one more case in the read select and one term less in the refusal.
+The change adds a read-only register ``VERSION`` at 0x2C ("Nandina-SLIC interface", section "AHB-Lite slave"): bits 15:8 give the core clock as a multiple of the chip rate (31 in the 119.04 MHz revision, 32 in the 122.88 MHz revision) and bits 7:0 the metal revision (1). The RTL change is one more case in the read select and one term of the refusal.
 
-Refusal. The register file computes the refusal of an address phase once, from ``ahb_haddr``, ``ahb_hsize`` and the index decode, and synthesis gives it two nets: the refusal itself, which feeds the response registers (``ahb_hreadyout``, ``ahb_hresp``) and the registered refusal, and its complement, which feeds the wait-state register. The refusal term cannot be split in the netlist, since the part "index above COMMIT" is merged with the rest, so the change keeps it whole and excepts the exact word access of 0x2C from it:
+Refusal. The RTL change is one term of the refusal: ``index > COMMIT`` becomes ``index > VERSION``, so that only the word access of 0x2C leaves it (halfword, misaligned and upper-address accesses of index 11 stay refused by their own terms). The refusal as a whole cannot be split in the netlist, since synthesis gives it two nets (the refusal itself, which feeds the response registers ``ahb_hreadyout`` and ``ahb_hresp`` and the registered refusal, and its complement, which feeds the wait-state register) and merges the other terms into both. The index term, however, stays a net of its own, ``a5 AND (a4 OR a3 AND a2)`` (``a`` for ``ahb_haddr``), which feeds nothing but the refusal. ``index > VERSION`` is ``a5 AND a4``, the NOR of the inverted address bits that the decode already holds, so the change is one NOR2 that takes all loads of the old term. The gate that drove the old term keeps its place with its output open.
 
-    refused_new = refused AND NOT match,   match = (ahb_haddr[11:0] = 0x02C) AND (ahb_hsize = 3'b010)
-
-``match`` has 15 inputs: eleven that must be zero (address bits 11 to 6, 4, 1 and 0, size bits 2 and 0) and four that must be one (address bits 5, 3 and 2, size bit 1). Mapped from the ports, it takes seven spares (three NOR4, two NAND4, a NAND2 and an inverter) and adds loads to all 15 input nets, which run from the south pins to the index select 530 um away and would all be rerouted. The address decode that synthesis made for the refusal already holds five terms that are all zero exactly for this access, on nets near the pins: ``hsize[2] | haddr[10] | haddr[11]``, ``NOT(NOT haddr[7] AND NOT haddr[9] AND NOT haddr[6] AND hsize[1])``, ``hsize[0] | haddr[0] | haddr[1] | haddr[8]``, ``NOT(haddr[5] AND NOT haddr[4])`` and ``NOT(haddr[3] AND haddr[2])``. The change therefore takes ``match`` as the NOR of these five terms:
-
-- p = NOR2(the two index terms), q = NOR4(the three other terms, the fourth input joined to the third);
-- nmatch = NAND2(p, q);
-- accept_new = NAND2(refused, nmatch), which takes all loads of the old complement;
-- refused_new = INV(accept_new), which takes all loads of the old refusal net.
-
-That is five gates (a NOR2, a NOR4, two NAND2 and an inverter) and four gate levels on the refusal paths, and only the five terms' nets gain a load. The gate that drove the old complement keeps its place with its output open. The ECO script finds the terms by their synthesized names, and the sign-off's ``equiv`` item proves the result against the patched RTL.
+A first mapping ANDed the whole refusal with the inverse of an exact 15-input match of 0x2C, reusing five decode terms (a NOR2, a NOR4, two NAND2 and an inverter). It put two gate levels and about 100 um of wire after the refusal net, and the grounded-fill timing of the metal revision missed setup on ``ahb_hresp`` and ``ahb_hreadyout`` by 0.210 ns: those two registers had about 0.5 ns, not the 1.5 ns of the registered refusal and the wait-state register that the trial measured (metal-only ECO record in runs/). The index term is one level, from the inverted address bits, which arrive earlier than the term that it replaces.
 
 Read data. The read select takes ``read_index`` (the address index, or the registered index during a wait state), and index 11 reads zero today, so VERSION is an OR into each read-data bit that is one:
 
 - ndec = NAND4(ri3, INV(ri2), ri1, ri0), low for index 11, driven through a spare ``buf_4`` to the read-data registers, which lie up to 530 um apart;
 - for each bit b that is one: D_b,new = NAND2(INV(D_b), ndec), that is D_b OR dec, from the bus cluster of bit b's register.
 
-The 119.04 MHz revision sets bits 0 and 8 to 12 (0x1F01), which takes six inverters and six NAND2, and the 122.88 MHz revision bits 0 and 13 (0x2001), two of each. With the decode (an inverter, a NAND4 and the buffer), the change takes 20 spares in the base revision and 12 in the late change. Reads that decode index 11 but are refused (0x2D, 0x6C, or 0x2C as a halfword) return ERROR as before, now with the VERSION value on ``ahb_hrdata``, which carries no defined value with ERROR.
+The 119.04 MHz revision sets bits 0 and 8 to 12 (0x1F01), which takes six inverters and six NAND2, and the 122.88 MHz revision bits 0 and 13 (0x2001), two of each. With the decode (an inverter, a NAND4 and the buffer) and the NOR2 of the refusal, the change takes 16 spares in the base revision and 8 in the late change. Reads that decode index 11 but are refused (0x2D, 0x6C, or 0x2C as a halfword) return ERROR as before, now with the VERSION value on ``ahb_hrdata``, which carries no defined value with ERROR.
 
-Timing. The refusal paths have 1.5 ns or more of setup slack and gain four gate levels. The decode branch of a read-data bit (index select, inverter, NAND4, buffer, NAND2) is about 1 ns at the slow corner, against 2.26 ns from the index select through the existing read select, so it sets no path. Each bit that is one gains an inverter and a NAND2 on its existing path, about 0.10 to 0.14 ns with the bus clusters (section "Timing at the bus registers"), which leaves about 0.3 ns on bit 13. The new wires get no fill keep-clear zone, so ``make fill-bound`` on the metal revisions times them with the fill taken as grounded. Hold slack only grows, since every new gate adds delay. The ECO record in runs/ gives the paths through the new logic before and after, at the slow and fast corners.
+Timing. The refusal gains no gate level: the NOR2 replaces an AND-OR-invert whose inputs came through the address index decode. The decode branch of a read-data bit (index select, inverter, NAND4, buffer, NAND2) is about 1 ns at the slow corner, against 2.26 ns from the index select through the existing read select, so it sets no path. Each bit that is one gains an inverter and a NAND2 on its existing path, about 0.10 to 0.14 ns with the bus clusters (section "Timing at the bus registers"), which leaves about 0.3 ns on bit 13. The new wires get no fill keep-clear zone, so ``make fill-bound`` on the metal revisions times them with the fill taken as grounded. Hold slack only grows, since every new gate adds delay. The ECO record in runs/ gives the paths through the new logic before and after, at the slow and fast corners.
 
 The spare-cell layouts without the ECO answer 0x2C with ERROR, as release 1.1 does. Only the metal revisions answer it with ``VERSION``.
