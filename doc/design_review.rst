@@ -121,7 +121,7 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - A metal revision's sign-off lists in ``[frozen] layers`` the layers that its ECO changes. The item holds the listed layers unchanged, so it fails on exactly the layers that the change needs and passes on any other.
      - serious
      - ``layers`` names the layers that must stay unchanged, chosen from the mapping before the run.
-     - not yet run: the metal revisions' sign-off
+     - ``flow/frozen_layers.py`` after the ECO's routing, seen to fail on the planned list; the metal revisions' ``frozen`` item (runs/r14_metal_eco.rst)
    * - M2
      - A spare scan flop with tied pins is taken by the flow's stitching (it fails with "fits no chain"), counted by the floorplan check as a scan flop off every chain, and counted by the scan shift simulation as a flop on no chain.
      - serious
@@ -131,12 +131,12 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - Incremental routing also moves neighbours and clock trunks, and refilling the whole outline with keep-clear zones above and below the new wires changes every metal mask.
      - serious
      - The changed nets are routed in a scratch session from the DEF with every other net held as special wiring and spliced back. Fill is taken out only where it conflicts, on the new wire's layer, and the outline is not filled again.
-     - not yet run: the metal ECO, its layer comparison and the frozen item
+     - the metal revisions: ``flow/layer_compare.py`` (every layer below Metal1 equal) and the ``frozen`` item (runs/r14_metal_eco.rst)
    * - M4
      - ``flow/close.tcl`` set every locked cell that is not a macro back to ``PLACED`` after each round, so spares fixed at placement came out movable. A ``dont_touch`` spare flop stops the tree builder (ODB-0370).
      - serious
      - Each locking step records each cell's placement status and restores it. The spare flop is not ``dont_touch``.
-     - the floorplan check on the final database of each revision: every spare ``FIXED``
+     - ``make check-spares`` on both final databases of build S: every spare ``FIRM`` (runs/r13_spare_cells.rst)
    * - M5
      - ``record`` fails for a configuration without a row in runs/signoff.csv, as release 1.1's first release run did, and the Makefile's sign-off, release and sums targets cover only the two revisions.
      - serious
@@ -146,7 +146,7 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - The ECO reroutes every net that gains or loses a pin, and the address nets run from the south pins to the index select, 530 um away. Their old wiring may lie on Metal4 or Metal5, which the sign-off would then hold unchanged.
      - serious
      - Before the run the ECO script lists the layers of the old wiring of every net that it reroutes, and the sign-off's unchanged layers are all other layers.
-     - not yet run: the script's layer list, the layer comparison and the frozen item
+     - ``old_wiring_layers.txt`` of each ECO and ``flow/frozen_layers.py``: the old wiring reached Metal5, so only the top metals are held (runs/r14_metal_eco.rst)
    * - M7
      - An ECO that needs a register must connect the spare flop's clock pin to a clock leaf, which changes a clock net, and leaves the flop off the chains. The plan's reason for leaving spare flops unstitched (the chain order) was wrong.
      - serious
@@ -156,7 +156,7 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - "An unused input is joined to another input" is wrong for an AND-OR-invert, an OR-AND-invert, an XOR, a multiplexer and a flop.
      - minor
      - Inputs are joined only on NAND and NOR types; on any other type an unused input goes to its non-controlling value.
-     - the ``equiv`` item of each metal revision (not yet run)
+     - the metal revisions' ``equiv`` item; no unused input was joined on other types in this change
    * - M9
      - The tie values were argued from the transistor stack, which is wrong for ``a21oi`` and ``o21ai``.
      - minor
@@ -166,29 +166,34 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - At a 140 um pitch a cell at a grid square's middle was 99 um from the grid points, which left 1 um for legalization and the cluster's own size.
      - minor
      - A 125 um pitch (88 um), clusters added where none lies within 90 um, clusters laid out in two rows, and the floorplan check fails above 100 um and reports the distance for each spare type.
-     - floorplan check on the placed design (``make ci-place``)
+     - floorplan check and ``make check-spares``: 92.0 um after placement, 92.9 um on the final databases, at most 97.8 um to a spare of one type (runs/r13_spare_cells.rst)
    * - M11
      - A 50 um grid of full clusters over the bus registers would add about 9 points of density in the south band, and still give some bits spares 50 to 85 um away.
      - minor
      - The grid is replaced by an inverter and a NAND2 for each read-data register, in bus clusters at the middle of each group of four registers.
-     - spare stage report; the ECO's path report (not yet run)
+     - spare stage report (8 bus clusters); the metal revisions' path report: the ORs cost 0.08 to 0.40 ns (runs/r14_metal_eco.rst)
    * - M12
      - The timing figures were interpolated loosely, the refusal paths gain five gate levels rather than four, new wires get no fill keep-clear zone, and "nearest to the middle of its pins" is undefined for a gate whose inputs come from spares not yet chosen.
      - minor
      - Figures corrected, spares chosen in order from the existing pins outward, ``make fill-bound`` run on the metal revisions.
-     - not yet run: ``make fill-bound`` and the path report of the metal revisions
+     - ``make fill-bound-metal1``, ``fill-bound-eco_metal1`` and ``make metal-paths-*`` (runs/r14_metal_eco.rst)
    * - M13
      - The checks that every spare is tied would fail on the spares that a metal revision uses.
      - minor
      - The ECO writes the list of used spares, and the checks hold only the others to their ties.
-     - not yet run: the checks on the metal revisions
+     - ``used_spares.txt`` read by the tie checks; the scan shift simulation of the base's metal revision passes with 16 used spares left out
    * - M14
      - The spares add cells with no function, they re-place every cell of release 1.1's base, and the plan gave a utilization with spares that its own definition measures before them.
      - serious
      - The spares are an ECO provision and are stated beside the block's cell count rather than in it. Starting utilization keeps its definition (54.3%) and the utilization with spares is reported beside it. The base is closed and signed off again and the late change rerun.
-     - the spare-cell record in runs/ and the sign-off of both revisions
+     - runs/r13_spare_cells.rst (cells and utilization before and after) and the whole sign-off runs of both revisions of build S
    * - M15
      - The interface said every field resets to zero and that a read after a write returns the value written, neither of which holds for ``VERSION``, and it did not say what ``ahb_hrdata`` carries with ERROR (reads of 0x2D now return the ``VERSION`` value with ERROR). The plan named no patch or testbench for the metal revisions.
      - minor
      - Interface text corrected. The patch of ``slic_ahb_regs.sv`` and the testbench additions are kept in ``eco/`` and applied to copies.
-     - not yet run: the patched testbench on the patched and unpatched RTL
+     - ``make metal-bench`` (in CI): both patched benches pass, and the patched bench fails on the unpatched RTL on exactly the new checks
+   * - M16
+     - The plan's first mapping of the refusal (the whole refusal ANDed with the inverse of an exact match of 0x2C) put two gate levels and about 100 um of wire after the refusal net. ``ahb_hresp`` and ``ahb_hreadyout`` had 1.25 and 1.15 ns, not the 1.5 ns that the trial measured on two other registers, and missed setup by 0.210 ns with the fill grounded. Found by the run, not by the review.
+     - serious
+     - The refusal's index term is a net of its own, and the change replaces it with ``a5 AND a4``, one NOR2 of the decode's inverted address bits, which adds no level.
+     - ``make fill-bound-metal1``: the first mapping failed it, the second passes (runs/r14_metal_eco.rst)

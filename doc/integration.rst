@@ -286,4 +286,13 @@ Hand-off views
    * - pin table
      - every pin shape with its edge, order, layer and centre (``handoff/nandina_slic_pins.csv``)
 
-Each view is delivered for the base revision, signed off at 119.04 MHz, and for the late-change revision, signed off at 122.88 MHz, together with the ECO scripts that lead from one to the other. The Makefile builds every view from a clean checkout.
+Each view is delivered for the base revision, signed off at 119.04 MHz, and for the late-change revision, signed off at 122.88 MHz, together with the ECO scripts that lead from one to the other, and for the metal revision of each (``handoff/metal1/``, ``handoff/eco_metal1/``, see "Spare cells and metal revisions"). The Makefile builds every view from a clean checkout. The pin tables of all four layouts are equal row for row.
+
+Spare cells and metal revisions
+-------------------------------
+
+Both revisions carry spare cells for a fix in metal and vias alone (plan, section "Spare cells"). There are 139 clusters of 20 cells on a 125 um grid over the standard-cell area, the channels, the west strip and the spine, so that every logic cell lies within 100 um of one (92.9 um in build S, runs/r13_spare_cells.rst). A cluster holds two ``inv_1``, two ``nand2_1``, two ``nor2_1``, a ``nand4_1``, a ``nor4_1``, an ``a21oi_1``, an ``o21ai_1``, an ``xor2_1``, a ``mux2_1``, a ``buf_4``, an ``sdfrbp_1`` and six tie cells. Eight bus clusters of four ``inv_1``, four ``nand2_1`` and two ``tielo`` sit at the registers that drive ``ahb_hrdata``, one inverter and NAND2 for each bit. In all 2,860 cells and 33,813 um2. Every spare is named ``spare_<cluster>_<cell>_<n>``, is fixed, has each input on a tie cell of its own cluster and each output open; the flops are held in reset with their clock pin tied low, on no clock net and no scan chain.
+
+A later ECO uses them as ``flow/metal_eco.tcl`` does: it takes the nearest unused spares of the types it needs (a group of gates from one cluster), moves their inputs off the ties, takes whole existing nets at their drivers, and routes the changed nets on Metal1 to Metal3 in a scratch session with every other net held (``flow/metal_route.tcl``); fill is taken out only where it meets a new wire. Its checks read the list of used spares that the ECO writes. A spare flop needs its clock pin joined to a leaf of the tree, which changes a clock net, and stays off the chains.
+
+``VERSION`` at 0x2C reads 0x00001F01 in the base's metal revision and 0x00002001 in the late change's; the spare-cell layouts without the ECO answer 0x2C with ERROR ("Nandina-SLIC interface", section "AHB-Lite slave"). Metal revision 1 of either revision changes nine masks, Metal1 to Metal5 and Via1 to Via4, and leaves every layer below Metal1, TopMetal1, TopMetal2 and their vias unchanged (runs/r14_metal_eco.rst). Its LEF and the rows of its pin table are those of its start.

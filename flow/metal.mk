@@ -10,6 +10,8 @@ METAL_START_metal1 := $(METAL_ROOT)/base/6_final.odb
 METAL_START_eco_metal1 := $(METAL_ROOT)/eco/6_final.odb
 METAL_BITS_metal1 := 0 8 9 10 11 12
 METAL_BITS_eco_metal1 := 0 13
+METAL_CONFIG_metal1 := signoff/nandina_slic_metal1.toml
+METAL_CONFIG_eco_metal1 := signoff/nandina_slic_eco_metal1.toml
 
 .PHONY: metal $(METAL_VARIANTS) $(addprefix layer-compare-,$(METAL_VARIANTS))
 metal: $(METAL_VARIANTS)
@@ -43,6 +45,7 @@ $$($(1)_WORK)/routed.def: $$($(1)_WORK)/patched.def flow/metal_route.tcl flow/de
 	  grep -h "Number of violations" $$($(1)_LOGS)/metal_route_$$$$pass.log | tail -1; \
 	  test -f $$($(1)_WORK)/again || break; \
 	done; test ! -f $$($(1)_WORK)/again || { echo "$(1): held nets still in violations after three passes"; exit 1; }
+	@python3 flow/frozen_layers.py $(METAL_CONFIG_$(1)) $$($(1)_WORK)/old_wiring_layers.txt $$($(1)_WORK)/neighbour_layers.txt
 
 # their wiring spliced into the patched design, fill taken out where it meets the new wires
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_WORK)/routed.def flow/metal_finish.tcl flow/metal_fill.tcl flow/def_patches.py

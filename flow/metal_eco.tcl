@@ -159,30 +159,14 @@ proc move_loads {from to keep} {
   mark $to
 }
 
-# refusal: accept 0x2c as a word. The address decode already holds the five terms that are zero for it,
-# s2|a10|a11, ~(~a7 & ~a9 & ~a6 & s1), s0|a0|a1|a8, ~(a5 & ~a4) and ~(a3 & a2)
-set size_high [net_named u_ahb_regs/_0059_]
-set middle_bits [net_named u_ahb_regs/_0061_]
-set low_bits [net_named u_ahb_regs/_0062_]
-set index_high [net_named u_ahb_regs/_0050_]
-set index_low [net_named u_ahb_regs/_0056_]
-set refused [net_named u_ahb_regs/_0413_]
-set accepted [net_named u_ahb_regs/_0063_]
-
-set cluster [take_cluster {nor2 nor4 nand2 nand2 inv} \
-  [concat [list $index_high $index_low $size_high $middle_bits $low_bits $refused] [loads $accepted] [loads $refused]]]
-set gate [take_spare nor2 $cluster [list $index_high $index_low]]
-set index_ok [wire_gate $gate [list A $index_high B $index_low] version_index_ok]
-set gate [take_spare nor4 $cluster [list $size_high $middle_bits $low_bits]]
-set rest_ok [wire_gate $gate [list A $size_high B $middle_bits C $low_bits D $low_bits] version_rest_ok]
-set gate [take_spare nand2 $cluster [list $index_ok $rest_ok]]
-set no_match [wire_gate $gate [list A $index_ok B $rest_ok] version_no_match]
-set accept_gate [take_spare nand2 $cluster [concat [list $refused $no_match] [loads $accepted]]]
-set accept_new [wire_gate $accept_gate [list A $refused B $no_match] version_accepted]
-set refuse_gate [take_spare inv $cluster [concat [list $accept_new] [loads $refused]]]
-set refused_new [wire_gate $refuse_gate [list A $accept_new] version_refused]
-move_loads $accepted $accept_new {}
-move_loads $refused $refused_new [list $accept_gate]
+# refusal: the decode keeps "index above COMMIT" as a term of its own, a5 & (a4 | a3 & a2), and 0x2c as a word is
+# accepted once that term becomes "index above VERSION", a5 & a4, the NOR of the decode's own ~a5 and ~a4
+set index_above [net_named u_ahb_regs/_0058_]
+set not_a5 [net_named u_ahb_regs/_0057_]
+set not_a4 [net_named u_ahb_regs/_0049_]
+set gate [take_spare nor2 {\d+} [concat [list $not_a5 $not_a4] [loads $index_above]]]
+set index_above_new [wire_gate $gate [list A $not_a5 B $not_a4] version_index_above]
+move_loads $index_above $index_above_new {}
 
 # read data: the decode of index 11 into every bit that is one
 set index [lmap k {0 1 2 3} {net_named "u_ahb_regs/read_index\\\[$k\\\]"}]

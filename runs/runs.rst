@@ -236,3 +236,43 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - 1,070,819 (51,421 cells)
+   * - :doc:`r13_spare_cells`, base with spares, build S
+     - cca9e5e
+     - 16
+     - GDS with fill, whole sign-off with density: every item but ``record`` (cell area over release 1.1's row)
+     - +0.263; +0.264 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,103,462 (54,154 cells, 2,860 spares)
+   * - :doc:`r13_spare_cells`, late change with spares at 8.1380 ns, build S
+     - cca9e5e
+     - 16
+     - GDS with fill, whole sign-off with density: every item but ``record`` (touched share under release 1.1's row)
+     - +0.097 (at 8.1380 ns); +0.073 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,103,498 (54,154 cells)
+   * - :doc:`r14_metal_eco`, base, metal revision 1 (VERSION), on build S
+     - see the record
+     - 16
+     - metal-only ECO, GDS, layer comparison, grounded-fill timing, whole sign-off (see the record)
+     - +0.198 with the fill grounded
+     - 0
+     - +0.030 with the fill grounded
+     - 0
+     - 0 in the scratch routing
+     - 1,103,462 (16 spares used)
+   * - :doc:`r14_metal_eco`, late change, metal revision 1 (VERSION), on build S
+     - see the record
+     - 16
+     - metal-only ECO, GDS, layer comparison, grounded-fill timing, whole sign-off (see the record)
+     - +0.057 (at 8.1380 ns) with the fill grounded
+     - 0
+     - +0.030 with the fill grounded
+     - 0
+     - 0 in the scratch routing
+     - 1,103,498 (8 spares used)

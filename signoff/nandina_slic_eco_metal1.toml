@@ -18,11 +18,13 @@ name = "shift"
 sdc = ["constraints/nandina_slic_eco_shift.sdc"]
 
 # metal revision 1 of the late change: VERSION mapped onto spares by metal and vias alone (plan, section "Metal-only ECO"),
-# on the late change's signed-off database; layers lists the layers that the change must leave as they are
+# on the late change's signed-off database; layers lists the layers that the change must leave as they are: the rerouted
+# nets' old wiring reaches Metal5, so only the top metals and their vias are held (flow/frozen_layers.py checks it after
+# routing)
 [frozen]
 start = "build/flow/results/ihp-sg13g2/nandina_slic/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "period_ns"

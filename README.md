@@ -8,6 +8,8 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
+The main branch has moved on from release 1.1: both revisions now carry spare cells, and each has a metal revision that adds a read-only `VERSION` register by a metal-only ECO. That work is not yet released; its state and working figures are in "Work toward release 1.2" below. The table here stays that of the last release.
+
 Figures are from release 1.1, commit 4c66e92: its release run built the flow of ed319a9 from a clean checkout with an empty build folder (`make release`), and ran `make release` again in that build folder once `runs/signoff.csv` had been recorded (4c66e92 differs from ed319a9 only in that file); recorded in `runs/r12_release_1_1.rst`, unless a row names another run. The block carries its own metal and Activ fill and meets the kit's density rules, which the locked limits now run. The base revision ends **SIGNOFF PASS** (31 checks passed; frozen, levels and faults not applicable) and the 122.88 MHz revision ends **SIGNOFF PASS** (32 passed; levels and faults not applicable), and `signoff run --release` passes for both. Both revisions also meet setup and hold with their metal fill taken as grounded wires, an extraction that the sign-off does not make (see "Fill"). The pending list `tb/pending` is empty. Two clean builds in different checkout paths and environments give the same databases, views and GDS (`runs/r12_release_1_1.rst`).
 
 | target | specification | measured | run |
@@ -66,6 +68,23 @@ Known points:
 - One mutant of the filter's correction-register clock enable changes `clean_data` only while `clean_valid` is low, which the interface leaves free, so no port-level test can catch it.
 - The testbench's fabric-reset run cannot tell the old configuration set from the new one, since both give the same output in the case used. It shows that the set is never a mix.
 - The scan shift simulation checks shifting only, with a clock-to-output delay of 0.1 ns on the flops and no other delays, and toggles `scan_en` but not `test_mode`. A registered `scan_en` would not be caught by the toggles alone; the netlist trace shows that every SCE pin reaches the port through buffers only.
+
+## Work toward release 1.2
+
+Release 1.2 adds spare cells to both revisions and proves them with one functional change made in metal and vias alone on each revision: a read-only register `VERSION` at 0x2C that tells the revisions apart on the bus ("Nandina-SLIC interface", section "AHB-Lite slave"; plan, sections "Spare cells" and "Metal-only ECO"). The figures below are from working build S, a build of the base flow of commit cca9e5e from an empty build folder (runs/r13_spare_cells.rst), and from the metal-only ECO on it (runs/r14_metal_eco.rst). They are not a release: the release run from a clean clone, the record of `runs/signoff.csv` for four configurations before it, and the second clean build for the sums have not been made.
+
+| configuration | what it is | whole sign-off run on build S | setup / hold fast, fill grounded |
+| --- | --- | --- | --- |
+| `signoff/nandina_slic.toml` | base with spares, 119.04 MHz | every item passes but `record` (30 passed): cell area 3.1% over release 1.1's row | +0.264 / +0.030 ns |
+| `signoff/nandina_slic_eco.toml` | late change with spares, 122.88 MHz | every item passes but `record` (31 passed): touched share 0.00024 against release 1.1's 0.00068 | +0.073 / +0.031 ns |
+| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | see runs/r14_metal_eco.rst | +0.198 / +0.030 ns |
+| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | see runs/r14_metal_eco.rst | +0.057 / +0.030 ns |
+
+- Spares: 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed, the spare flops are on no clock net and no chain, and stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
+- Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on the base of build S.
+- Metal revisions (`make metal1`, `make eco_metal1`): the base's uses 16 spares and reroutes 38 nets, the late change's 8 spares and 24 nets, on Metal1 to Metal3 alone, in a scratch session with every other net held. Every layer below Metal1 is unchanged (`flow/layer_compare.py`); nine masks change, Metal1 to Metal5 and Via1 to Via4, since the rerouted nets' old wiring reached Metal5; the top metals and their vias are held by the sign-off. `make metal-bench` (in CI) passes both revisions' patched testbenches and sees them fail on the unpatched RTL.
+
+Open for release 1.2: the release itself (record of four configurations, `make release` from a clean clone with the Makefile's sign-off, release and sums targets extended to four configurations, a second clean build); the stricter antenna deck on the late change and both metal revisions; hand-off notes for the spares and the metal revisions in the integration notes. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
 
 ## Late change
 
