@@ -84,6 +84,8 @@ With the fill taken as grounded, slow corner setup and slow and fast hold, in ns
      - 0.308, 0.300
      - 0.308, 0.302
 
+In the late change's metal revision, bit 0 goes from 0.492 to 0.260 ns and bit 13 from 0.484 to 0.261 ns of setup, and ``ahb_hresp`` from 1.255 to 1.225 ns; hold fast grows on both bits (``r14_evidence/paths_eco_metal1.txt``).
+
 Bit 8's OR came from the nearest bus cluster to its register, 48 to 55 um away, and cost 0.40 ns. Bits that VERSION does not touch lost up to 0.16 ns; the likely cause, not traced path by path, is that two of the four index nets that every read-data bit depends on were rerouted on Metal1 to Metal3 to take the decode's load. Hold grows or stays on every bit.
 
 Whole-block timing with the fill grounded (``make fill-bound-metal1``, ``fill-bound-eco_metal1``): base metal revision setup +0.198 ns (base +0.264 ns), hold +0.030 ns fast; late change metal revision +0.057 ns (late change +0.073 ns), hold +0.030 ns fast. Both pass.
@@ -92,3 +94,18 @@ Scan and four-state
 -------------------
 
 The scan shift simulation of the base metal revision traces 10,038 scan flops on 8 chains, with the 16 used spares out of the tie check (their list is the ECO's ``used_spares.txt``) and 1,990 unused spares tied, and passes; the four-state simulation passes (``make metal-gate-metal1``).
+
+Sign-off
+--------
+
+Base, metal revision 1 (``signoff run signoff/nandina_slic_metal1.toml``, on build S)::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for nandina_slic_metal1: run once with --record, and commit it
+    SIGNOFF FAIL nandina_slic_metal1 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+Every item passes but ``record``, which has no row for the new configuration yet: ``frozen`` holds the base layers (the same cells in the same places, fill cells and Activ fill included), the pins, their order, the outline, the clock tree and the top metals; ``equiv`` proves the metal netlist against the synthesis of the patched RTL; ``drc`` with the density rules counts no marker (Metal2 36.50%, Metal3 36.83% after the fill taken out); ``lvs``, ``gatesim`` and the bench on the patched RTL and testbench pass. Setup +0.241 ns by the sign-off's extraction (the base: +0.263 ns), hold +0.032 ns (the goal's figure, 0.0315 ns). The rows of runs/signoff.csv for all four configurations are recorded on the clean build of release 1.2, before its release run.
+
