@@ -185,7 +185,7 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
    * - M14
      - The spares add cells with no function, they re-place every cell of release 1.1's base, and the plan gave a utilization with spares that its own definition measures before them.
      - serious
-     - The spares are an ECO provision and are stated beside the block's cell count rather than in it. Starting utilization keeps its definition (54.3%) and the utilization with spares is reported beside it. The base is closed and signed off again and the late change rerun.
+     - The spares are an ECO provision and are stated beside the block's cell count rather than in it. Starting utilization keeps its definition and is measured before the spares (54.5% by the floorplan check, as on release 1.1's build); the utilization with spares is reported beside it. The base is closed and signed off again and the late change rerun.
      - runs/r13_spare_cells.rst (cells and utilization before and after) and the whole sign-off runs of both revisions of build S
    * - M15
      - The interface said every field resets to zero and that a read after a write returns the value written, neither of which holds for ``VERSION``, and it did not say what ``ahb_hrdata`` carries with ERROR (reads of 0x2D now return the ``VERSION`` value with ERROR). The plan named no patch or testbench for the metal revisions.

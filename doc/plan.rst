@@ -707,7 +707,7 @@ The read-data registers of the bus (``ahb_hrdata``) have the least setup slack o
 Count and cost
 ~~~~~~~~~~~~~~
 
-The core has about 1.62 mm2 outside the macros and the keep-out, which takes about 105 clusters at 125 um; the channels, strip and spine add about 15. About 120 clusters and eight bus clusters make about 2,500 cells (7% of the cells) and 0.029 mm2 (3.4% of the standard-cell area before repair). Starting utilization keeps its definition (section "Outline and sizes"), which is measured before the spares and stays at 54.3%; the floorplan check also reports the utilization with the spares. The spares re-place the whole base, which is therefore closed and signed off again, and the late change's rounds run again from it. The spare-cell record in runs/ gives the counts that the stage reports.
+The core has about 1.62 mm2 outside the macros and the keep-out, which takes about 105 clusters at 125 um; the channels, strip and spine add about 15. About 120 clusters and eight bus clusters make about 2,500 cells (7% of the cells) and 0.029 mm2 (3.4% of the standard-cell area before repair). Starting utilization keeps its definition (section "Outline and sizes") and is measured before the spares, so they leave it as it was; the floorplan check reports the density of each region with the spares. The spares re-place the whole base, which is therefore closed and signed off again, and the late change's rounds run again from it. The first build with spares has 139 clusters (86 on the grid and 53 added for cover) and the eight bus clusters, 2,860 cells, 5.3% of the placed cells and 3.1% of the cell area; the floorplan check reads 54.5% starting utilization, as on release 1.1's build, and the utilization of the core less macros and keep-out at the end is 68.2% against 66.2% without spares (spare-cell record in runs/).
 
 Metal-only ECO
 --------------
