@@ -153,6 +153,6 @@ Sign-off
 
 Every check passed but ``record``, which compares the figures with runs/signoff.csv: the cell area is 3.1% above release 1.1's (within 2% is allowed), and the late change's touched share is 0.00024 against 0.00068. These are the spares and the new rounds, not a fault. runs/signoff.csv is recorded again on the clean build of release 1.2 before its release run, as the plan of that release requires for all four configurations. The hand-off views of both revisions (Liberty, SDC) changed with the new layouts and were copied into ``handoff/`` before these runs; the LEF and the pin table are unchanged.
 
-The stricter antenna deck on the base's GDS of build S (``make antenna-strict-base``): 31 rules, no marker (release 1.0.1's base had four gate shapes within the allowance).
+The stricter antenna deck on the GDS of build S (``make antenna-strict-base``, ``antenna-strict-eco``): 31 rules, no marker on either revision (release 1.0.1's had four gate shapes within the allowance).
 
-Not done in this run: the release run from a clean clone, the second clean build for the sums, the stricter antenna deck on the late change (running at the time of writing), and the kit's extra DRC rules on either revision.
+Not done in this run: the release run from a clean clone, the second clean build for the sums, and the kit's extra DRC rules on either revision.

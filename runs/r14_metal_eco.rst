@@ -109,5 +109,5 @@ Base, metal revision 1 (``signoff run signoff/nandina_slic_metal1.toml``, on bui
 
 Every item passes but ``record``, which has no row for the new configuration yet: ``frozen`` holds the base layers (the same cells in the same places, fill cells and Activ fill included), the pins, their order, the outline, the clock tree and the top metals; ``equiv`` proves the metal netlist against the synthesis of the patched RTL; ``drc`` with the density rules counts no marker (Metal2 36.50%, Metal3 36.83% after the fill taken out); ``lvs``, ``gatesim`` and the bench on the patched RTL and testbench pass. Setup +0.241 ns by the sign-off's extraction (the base: +0.263 ns), hold +0.032 ns (the goal's figure, 0.0315 ns). The late change's metal revision (``signoff/nandina_slic_eco_metal1.toml``) ends the same way: 31 passed, ``record`` without a row, ``frozen`` (9 of 9), ``equiv`` and ``drc`` with the density rules passing (Metal2 36.29%, Metal3 36.61%), setup +0.097 ns at 8.138 ns (the late change's worst path, which the change does not touch), hold +0.031 ns (``r14_evidence/signoff_*.txt``).
 
-The stricter antenna deck on the base's metal revision (``make antenna-strict-metal1``): 31 rules, no marker.
+The stricter antenna deck on both metal revisions (``make antenna-strict-metal1``, ``antenna-strict-eco_metal1``): 31 rules, no marker on either, as on the two revisions they start from (``r14_evidence/antenna_strict.txt``).
 

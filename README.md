@@ -81,10 +81,10 @@ Release 1.2 adds spare cells to both revisions and proves them with one function
 | `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | every item passes but `record` (31 passed): no row for the configuration yet | +0.057 / +0.030 ns |
 
 - Spares: 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed, the spare flops are on no clock net and no chain, and stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
-- Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on the base of build S.
+- Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on any of the four layouts of build S.
 - Metal revisions (`make metal1`, `make eco_metal1`): the base's uses 16 spares and reroutes 38 nets, the late change's 8 spares and 24 nets, on Metal1 to Metal3 alone, in a scratch session with every other net held. Every layer below Metal1 is unchanged (`flow/layer_compare.py`); nine masks change, Metal1 to Metal5 and Via1 to Via4, since the rerouted nets' old wiring reached Metal5; the top metals and their vias are held by the sign-off. `make metal-bench` (in CI) passes both revisions' patched testbenches and sees them fail on the unpatched RTL.
 
-Open for release 1.2: the release itself (record of four configurations, `make release` from a clean clone with the Makefile's sign-off, release and sums targets extended to four configurations, a second clean build); the stricter antenna deck on the late change and both metal revisions; hand-off notes for the spares and the metal revisions in the integration notes. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
+Open for release 1.2: the release itself (rows of `runs/signoff.csv` for four configurations recorded on a clean build and committed, `make release` from a clean clone, a second clean build for the sums); `make signoff-metal` and the four-configuration `make release` have not yet run end to end as single commands (build S ran their steps one by one); the kit's extra DRC rules on the new layouts. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
 
 ## Late change
 
