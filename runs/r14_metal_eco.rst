@@ -111,3 +111,8 @@ Every item passes but ``record``, which has no row for the new configuration yet
 
 The stricter antenna deck on both metal revisions (``make antenna-strict-metal1``, ``antenna-strict-eco_metal1``): 31 rules, no marker on either, as on the two revisions they start from (``r14_evidence/antenna_strict.txt``).
 
+Record of four configurations
+-----------------------------
+
+runs/signoff.csv now holds a row set for each of the four configurations, recorded from build S with ``signoff run CONFIG --record`` (16:06 to 16:47 UTC): each of the four runs ended SIGNOFF PASS (``record`` not applicable in a recording run; base 30 passed, the others 31; ``r14_evidence/record_runs.txt``). Build S's base and late change are a build from an empty folder; its metal revisions were built in that folder by the flow of this record, after the mapping trials above. The release run of release 1.2 compares its own figures with these rows, which a build that repeats build S meets exactly.
+

@@ -1,30 +1,59 @@
 name,figure,value
 nandina_slic,bench_slot_cycles,40960
-nandina_slic,cell_area_um2,1.07065e+06
+nandina_slic,cell_area_um2,1.10346e+06
 nandina_slic,core_area_um2,3.51709e+06
 nandina_slic,die_area_um2,3.66506e+06
 nandina_slic,excepted_endpoints,804
 nandina_slic,exceptions,12
-nandina_slic,hold_slack_ns,0.031004
+nandina_slic,hold_slack_ns,0.03214
 nandina_slic,max_delays_ns,48.4005
 nandina_slic,period_ns,8.4005
-nandina_slic,power_mw,48.4222
-nandina_slic,setup_slack_ns,0.217007
+nandina_slic,power_mw,48.2287
+nandina_slic,setup_slack_ns,0.263114
 nandina_slic,synth_cells,36033
 nandina_slic,timed_endpoints,42620
-nandina_slic,wire_length_um,3.59188e+06
+nandina_slic,wire_length_um,3.65304e+06
 nandina_slic_eco,bench_slot_cycles,40960
-nandina_slic_eco,cell_area_um2,1.07082e+06
+nandina_slic_eco,cell_area_um2,1.1035e+06
 nandina_slic_eco,core_area_um2,3.51709e+06
 nandina_slic_eco,die_area_um2,3.66506e+06
-nandina_slic_eco,eco_touched_share,0.000680682
+nandina_slic_eco,eco_touched_share,0.000240056
 nandina_slic_eco,excepted_endpoints,804
 nandina_slic_eco,exceptions,12
-nandina_slic_eco,hold_slack_ns,0.032329
+nandina_slic_eco,hold_slack_ns,0.03214
 nandina_slic_eco,max_delays_ns,48.138
 nandina_slic_eco,period_ns,8.138
-nandina_slic_eco,power_mw,49.9526
-nandina_slic_eco,setup_slack_ns,0.111226
+nandina_slic_eco,power_mw,49.7528
+nandina_slic_eco,setup_slack_ns,0.09731
 nandina_slic_eco,synth_cells,36033
 nandina_slic_eco,timed_endpoints,42620
-nandina_slic_eco,wire_length_um,3.59128e+06
+nandina_slic_eco,wire_length_um,3.65307e+06
+nandina_slic_eco_metal1,bench_slot_cycles,40960
+nandina_slic_eco_metal1,cell_area_um2,1.1035e+06
+nandina_slic_eco_metal1,core_area_um2,3.51709e+06
+nandina_slic_eco_metal1,die_area_um2,3.66506e+06
+nandina_slic_eco_metal1,eco_touched_share,0
+nandina_slic_eco_metal1,excepted_endpoints,804
+nandina_slic_eco_metal1,exceptions,12
+nandina_slic_eco_metal1,hold_slack_ns,0.031451
+nandina_slic_eco_metal1,max_delays_ns,48.138
+nandina_slic_eco_metal1,period_ns,8.138
+nandina_slic_eco_metal1,power_mw,49.7532
+nandina_slic_eco_metal1,setup_slack_ns,0.09731
+nandina_slic_eco_metal1,synth_cells,36050
+nandina_slic_eco_metal1,timed_endpoints,42620
+nandina_slic_eco_metal1,wire_length_um,3.65423e+06
+nandina_slic_metal1,bench_slot_cycles,40960
+nandina_slic_metal1,cell_area_um2,1.10346e+06
+nandina_slic_metal1,core_area_um2,3.51709e+06
+nandina_slic_metal1,die_area_um2,3.66506e+06
+nandina_slic_metal1,excepted_endpoints,804
+nandina_slic_metal1,exceptions,12
+nandina_slic_metal1,hold_slack_ns,0.031513
+nandina_slic_metal1,max_delays_ns,48.4005
+nandina_slic_metal1,period_ns,8.4005
+nandina_slic_metal1,power_mw,48.2297
+nandina_slic_metal1,setup_slack_ns,0.241371
+nandina_slic_metal1,synth_cells,36026
+nandina_slic_metal1,timed_endpoints,42620
+nandina_slic_metal1,wire_length_um,3.65443e+06
