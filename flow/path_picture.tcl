@@ -27,7 +27,13 @@ proc pin_location {pin} {
 }
 
 set path_count [expr {[info exists ::env(PICTURE_PATH_COUNT)] ? $::env(PICTURE_PATH_COUNT) : 10}]
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+# PICTURE_THROUGH names nets, such as those of an ECO, that the paths must pass
+if {[info exists ::env(PICTURE_THROUGH)] && $::env(PICTURE_THROUGH) ne ""} {
+  set paths [find_timing_paths -path_delay max -scenes slow -through [get_nets $::env(PICTURE_THROUGH)] \
+    -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+} else {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+}
 set paths [lrange [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 [expr {$path_count - 1}]]
 if {![llength $paths]} {
   utl::error FLW 601 "no setup paths found at the slow corner"

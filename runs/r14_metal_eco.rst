@@ -86,6 +86,11 @@ With the fill taken as grounded, slow corner setup and slow and fast hold, in ns
 
 In the late change's metal revision, bit 0 goes from 0.492 to 0.260 ns and bit 13 from 0.484 to 0.261 ns of setup, and ``ahb_hresp`` from 1.255 to 1.225 ns; hold fast grows on both bits (``r14_evidence/paths_eco_metal1.txt``).
 
+.. image:: r14_evidence/metal1_version_paths.png
+   :width: 100%
+
+The eight worst setup paths through the new nets of the base's metal revision, all in the south band (``flow/path_picture.tcl`` with ``PICTURE_THROUGH=version_*``). The picture's session reads only the slow corner's grounded-fill extraction, without the common-path pessimism removal of the timing runs, so its slacks are 0.04 to 0.06 ns below the table's.
+
 Bit 8's OR came from the nearest bus cluster to its register, 48 to 55 um away, and cost 0.40 ns. Bits that VERSION does not touch lost up to 0.16 ns; the likely cause, not traced path by path, is that two of the four index nets that every read-data bit depends on were rerouted on Metal1 to Metal3 to take the decode's load. Hold grows or stays on every bit.
 
 Whole-block timing with the fill grounded (``make fill-bound-metal1``, ``fill-bound-eco_metal1``): base metal revision setup +0.198 ns (base +0.264 ns), hold +0.030 ns fast; late change metal revision +0.057 ns (late change +0.073 ns), hold +0.030 ns fast. Both pass.
