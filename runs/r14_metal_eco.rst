@@ -89,7 +89,7 @@ In the late change's metal revision, bit 0 goes from 0.492 to 0.260 ns and bit 1
 .. image:: r14_evidence/metal1_version_paths.png
    :width: 100%
 
-The eight worst setup paths through the new nets of the base's metal revision, all in the south band (``flow/path_picture.tcl`` with ``PICTURE_THROUGH=version_*``). The picture's session reads only the slow corner's grounded-fill extraction, without the common-path pessimism removal of the timing runs, so its slacks are 0.04 to 0.06 ns below the table's.
+The eight worst setup paths through the new nets of the base's metal revision, all in the south band (``flow/path_picture.tcl`` with ``PICTURE_THROUGH=version_*``). The picture's session reads only the slow corner's grounded-fill extraction, without the common-path pessimism removal of the timing runs, so its slacks are about 0.065 ns below the table's.
 
 Bit 8's OR came from the nearest bus cluster to its register, 48 to 55 um away, and cost 0.40 ns. Bits that VERSION does not touch lost up to 0.16 ns; the likely cause, not traced path by path, is that two of the four index nets that every read-data bit depends on were rerouted on Metal1 to Metal3 to take the decode's load. Hold grows or stays on every bit.
 
