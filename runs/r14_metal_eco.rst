@@ -121,3 +121,5 @@ Record of four configurations
 
 runs/signoff.csv now holds a row set for each of the four configurations, recorded from build S with ``signoff run CONFIG --record`` (16:06 to 16:47 UTC): each of the four runs ended SIGNOFF PASS (``record`` not applicable in a recording run; base 30 passed, the others 31; ``r14_evidence/record_runs.txt``). Build S's base and late change are a build from an empty folder; its metal revisions were built in that folder by the flow of this record, after the mapping trials above. The release run of release 1.2 compares its own figures with these rows, which a build that repeats build S meets exactly.
 
+With these rows committed, a whole sign-off run on build S of the base (``signoff/nandina_slic.toml``) ended SIGNOFF PASS (31 passed; frozen, levels and faults not applicable), and one of the late change's metal revision (``signoff/nandina_slic_eco_metal1.toml``) ended SIGNOFF PASS (32 passed; levels and faults not applicable) (``r14_evidence/check_runs.txt``). These are runs on a working build, not the release.
+

@@ -84,7 +84,7 @@ Release 1.2 adds spare cells to both revisions and proves them with one function
 - Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on any of the four layouts of build S.
 - Metal revisions (`make metal1`, `make eco_metal1`): the base's uses 16 spares and reroutes 38 nets, the late change's 8 spares and 24 nets, on Metal1 to Metal3 alone, in a scratch session with every other net held. Every layer below Metal1 is unchanged (`flow/layer_compare.py`); nine masks change, Metal1 to Metal5 and Via1 to Via4, since the rerouted nets' old wiring reached Metal5; the top metals and their vias are held by the sign-off. `make metal-bench` (in CI) passes both revisions' patched testbenches and sees them fail on the unpatched RTL.
 
-`runs/signoff.csv` holds rows for all four configurations, recorded from build S (each recording run ended SIGNOFF PASS; runs/r14_metal_eco.rst).
+`runs/signoff.csv` holds rows for all four configurations, recorded from build S (each recording run ended SIGNOFF PASS). With them, whole sign-off runs on build S of the base and of the late change's metal revision end **SIGNOFF PASS** (31 and 32 passed; runs/r14_metal_eco.rst); these are working-build runs, not the release.
 
 Open for release 1.2: the release itself (`make release` from a clean clone, whose figures must repeat build S's rows, and a second clean build for the sums); `make signoff-metal` and the four-configuration `make release` have not yet run end to end as single commands (build S ran their steps one by one); the kit's extra DRC rules on the new layouts. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
 
