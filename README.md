@@ -75,10 +75,10 @@ Release 1.2 adds spare cells to both revisions and proves them with one function
 
 | configuration | what it is | whole sign-off run on build S | setup / hold fast, fill grounded |
 | --- | --- | --- | --- |
-| `signoff/nandina_slic.toml` | base with spares, 119.04 MHz | every item passes but `record` (30 passed): cell area 3.1% over release 1.1's row | +0.264 / +0.030 ns |
-| `signoff/nandina_slic_eco.toml` | late change with spares, 122.88 MHz | every item passes but `record` (31 passed): touched share 0.00024 against release 1.1's 0.00068 | +0.073 / +0.031 ns |
-| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | every item passes but `record` (31 passed, frozen and equiv among them): no row for the configuration yet | +0.198 / +0.030 ns |
-| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | every item passes but `record` (31 passed): no row for the configuration yet | +0.057 / +0.030 ns |
+| `signoff/nandina_slic.toml` | base with spares, 119.04 MHz | **SIGNOFF PASS** (31 passed) once its rows were recorded; before, every item but `record` (cell area 3.1% over release 1.1's row) | +0.264 / +0.030 ns |
+| `signoff/nandina_slic_eco.toml` | late change with spares, 122.88 MHz | recording run SIGNOFF PASS (31 passed, `record` not applicable); before, every item but `record` (touched share 0.00024 against release 1.1's 0.00068) | +0.073 / +0.031 ns |
+| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | recording run SIGNOFF PASS (31 passed, frozen and equiv among them); before, every item but `record`, which had no row | +0.198 / +0.030 ns |
+| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | **SIGNOFF PASS** (32 passed) once its rows were recorded | +0.057 / +0.030 ns |
 
 - Spares: 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed, the spare flops are on no clock net and no chain, and stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
 - Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on any of the four layouts of build S.
