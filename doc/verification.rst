@@ -180,6 +180,13 @@ Two scripts of the project run on the final netlist, with the kit's cell and SRA
 
 The flops get a clock-to-output delay of 0.1 ns, because with zero delay the kit's models lose bits behind the clock tree. No other delay is simulated, so the scripts check connectivity and reset behavior and not timing. A capture cycle and a change of ``test_mode`` during shift are not simulated. On the netlist of the second sign-off run both scripts passed (runs/, second sign-off record).
 
+Metal revisions
+---------------
+
+The metal revisions add ``VERSION`` at 0x2C (plan, section "Metal-only ECO"). Their RTL and testbench are the locked ones with the patches in ``eco/`` applied to copies in the build folder, and the bench still has twelve runs. The ``ahb`` run of the patched bench reads ``VERSION`` after the reset values, writes it and reads it back, reads it right after a write to another register (the wait-state case), checks that 0x2C as a halfword, 0x2D, 0x6C and 0x30 are refused, and reads it again after them. Both ``resets`` runs hold a ``VERSION`` read over a second fabric reset and check its value and OKAY once the register file leaves reset. The expected value comes from the revision's copy (0x00001F01 or 0x00002001), so neither copy passes with the other's value.
+
+``make metal-bench`` runs both patched benches through the sign-off, which must pass, and the patched bench against the unpatched RTL, which must fail in the ``ahb`` and both ``resets`` runs on ``VERSION`` checks alone (five in ``ahb``, one in each ``resets`` run). CI runs it. The spare cells are checked by stitching, the floorplan check and the chain trace of the scan shift simulation (``make spare-selftest``, which sees each fail on an untied spare input), and by ``make check-spares`` on any database; the scan shift simulation of a metal revision leaves the spares that its ECO used out of the tie check.
+
 Running
 -------
 
