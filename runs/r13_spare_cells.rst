@@ -155,4 +155,6 @@ Every check passed but ``record``, which compares the figures with runs/signoff.
 
 The stricter antenna deck on the GDS of build S (``make antenna-strict-base``, ``antenna-strict-eco``): 31 rules, no marker on either revision (release 1.0.1's had four gate shapes within the allowance).
 
-Not done in this run: the release run from a clean clone, the second clean build for the sums, and the kit's extra DRC rules on either revision.
+The kit's extra DRC rules with the density rules, on both revisions' GDS of build S (``make EXTRA_CORES=2 extra-drc-base``, ``extra-drc-eco`` at low priority, 68 to 70 minutes each): 862 rules, no marker counted on either (``r13_evidence/extra_drc_*.txt``). The wells table writes 2,064 NW.b1 markers on each revision, all inside the twelve SRAM outlines by ``flow/markers_in_macros.py`` (``r13_evidence/extra_drc_*_wells_markers.txt``), as on every release before; they are listed and not counted. The metal revisions were not run with these rules.
+
+Not done in this run: the release run from a clean clone and the second clean build for the sums.
