@@ -98,7 +98,7 @@ Whole-block timing with the fill grounded (``make fill-bound-metal1``, ``fill-bo
 Scan and four-state
 -------------------
 
-The scan shift simulation of the base metal revision traces 10,038 scan flops on 8 chains, with the 16 used spares out of the tie check (their list is the ECO's ``used_spares.txt``) and 1,990 unused spares tied, and passes; the four-state simulation passes (``make metal-gate-metal1``).
+The scan shift simulation of the base metal revision traces 10,038 scan flops on 8 chains, with the 16 used spares out of the tie check (their list is the ECO's ``used_spares.txt``) and 1,990 unused spares tied, and passes; the four-state simulation passes (``make metal-gate-metal1``). Both simulations pass on the late change's metal revision too (``make metal-gate-eco_metal1``, run within ``make signoff-metal``).
 
 Sign-off
 --------
