@@ -123,3 +123,5 @@ runs/signoff.csv now holds a row set for each of the four configurations, record
 
 With these rows committed, a whole sign-off run on build S of the base (``signoff/nandina_slic.toml``) ended SIGNOFF PASS (31 passed; frozen, levels and faults not applicable), and one of the late change's metal revision (``signoff/nandina_slic_eco_metal1.toml``) ended SIGNOFF PASS (32 passed; levels and faults not applicable) (``r14_evidence/check_runs.txt``). These are runs on a working build, not the release.
 
+``make signoff-metal`` then ran as one command on build S (17:11 to 18:16 UTC): the patched copies and their synthesis, both ECOs and their layer comparisons (up to date but the comparisons), the hand-off views and grounded-fill timing (up to date), the scan shift and four-state simulations of both metal revisions, and both whole sign-off runs, which ended **SIGNOFF PASS nandina_slic_metal1: 32 passed** and **SIGNOFF PASS nandina_slic_eco_metal1: 32 passed** (levels and faults not applicable; ``r14_evidence/make_signoff_metal.txt``).
+

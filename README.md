@@ -77,16 +77,16 @@ Release 1.2 adds spare cells to both revisions and proves them with one function
 | --- | --- | --- | --- |
 | `signoff/nandina_slic.toml` | base with spares, 119.04 MHz | **SIGNOFF PASS** (31 passed) once its rows were recorded; before, every item but `record` (cell area 3.1% over release 1.1's row) | +0.264 / +0.030 ns |
 | `signoff/nandina_slic_eco.toml` | late change with spares, 122.88 MHz | recording run SIGNOFF PASS (31 passed, `record` not applicable); before, every item but `record` (touched share 0.00024 against release 1.1's 0.00068) | +0.073 / +0.031 ns |
-| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | recording run SIGNOFF PASS (31 passed, frozen and equiv among them); before, every item but `record`, which had no row | +0.198 / +0.030 ns |
-| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | **SIGNOFF PASS** (32 passed) once its rows were recorded | +0.057 / +0.030 ns |
+| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | **SIGNOFF PASS** (32 passed, frozen and equiv among them) in `make signoff-metal` once its rows were recorded; before, every item but `record`, which had no row | +0.198 / +0.030 ns |
+| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | **SIGNOFF PASS** (32 passed) once its rows were recorded, also in `make signoff-metal` | +0.057 / +0.030 ns |
 
 - Spares: 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed, the spare flops are on no clock net and no chain, and stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
 - Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on any of the four layouts of build S, and the kit's extra DRC rules count none on the base and the late change (2,064 NW.b1 markers inside the SRAM outlines on each, as before, listed and not counted).
 - Metal revisions (`make metal1`, `make eco_metal1`): the base's uses 16 spares and reroutes 38 nets, the late change's 8 spares and 24 nets, on Metal1 to Metal3 alone, in a scratch session with every other net held. Every layer below Metal1 is unchanged (`flow/layer_compare.py`); nine masks change, Metal1 to Metal5 and Via1 to Via4, since the rerouted nets' old wiring reached Metal5; the top metals and their vias are held by the sign-off. `make metal-bench` (in CI) passes both revisions' patched testbenches and sees them fail on the unpatched RTL.
 
-`runs/signoff.csv` holds rows for all four configurations, recorded from build S (each recording run ended SIGNOFF PASS). With them, whole sign-off runs on build S of the base and of the late change's metal revision end **SIGNOFF PASS** (31 and 32 passed; runs/r14_metal_eco.rst); these are working-build runs, not the release.
+`runs/signoff.csv` holds rows for all four configurations, recorded from build S (each recording run ended SIGNOFF PASS). With them, whole sign-off runs on build S of the base and of both metal revisions end **SIGNOFF PASS** (31, 32 and 32 passed; runs/r14_metal_eco.rst), and the late change's recording run did too; these are working-build runs, not the release. The CI dry run of 0c70c36 on a clean clone with an empty HOME passed in 9 min 42 s.
 
-Open for release 1.2: the release itself (`make release` from a clean clone, whose figures must repeat build S's rows, and a second clean build for the sums); `make signoff-metal` and the four-configuration `make release` have not yet run end to end as single commands (build S ran their steps one by one); the kit's extra DRC rules on the two metal revisions. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
+Open for release 1.2: the release itself (`make release` from a clean clone, whose figures must repeat build S's rows, and a second clean build for the sums); the four-configuration `make release` has not yet run as one command (`make signoff-metal` has, on build S); the kit's extra DRC rules on the two metal revisions. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
 
 ## Late change
 
