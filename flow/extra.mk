@@ -10,10 +10,12 @@ REVISION_GDS_metal1 := build/flow/results/ihp-sg13g2/nandina_slic/metal1/6_final
 REVISION_GDS_eco_metal1 := build/flow/results/ihp-sg13g2/nandina_slic/eco_metal1/6_final.gds
 EXTRA_CONFIG_base := signoff/nandina_slic_extra_drc.toml
 EXTRA_CONFIG_eco := signoff/nandina_slic_eco_extra_drc.toml
+EXTRA_CONFIG_metal1 := signoff/nandina_slic_metal1_extra_drc.toml
+EXTRA_CONFIG_eco_metal1 := signoff/nandina_slic_eco_metal1_extra_drc.toml
 
-.PHONY: marker-summary-selftest extra-checks extra-drc-base extra-drc-eco $(addprefix antenna-strict-,base eco metal1 eco_metal1)
+.PHONY: marker-summary-selftest extra-checks $(addprefix extra-drc-,base eco metal1 eco_metal1) $(addprefix antenna-strict-,base eco metal1 eco_metal1)
 
-extra-checks: extra-drc-base extra-drc-eco antenna-strict-base antenna-strict-eco
+extra-checks: $(addprefix extra-drc-,base eco metal1 eco_metal1) $(addprefix antenna-strict-,base eco metal1 eco_metal1)
 
 # the verdict line is kept, and a failing deck does not stop make, since the markers are listed as misses in runs/
 define extra_drc
@@ -37,7 +39,7 @@ antenna-strict-$(1): $(EXTRA_OUT)/antenna_strict.drc
 	  echo "exit $$$$?" >> $(EXTRA_OUT)/antenna_$(1).txt; cat $(EXTRA_OUT)/antenna_$(1).txt
 endef
 
-$(foreach revision,base eco,$(eval $(call extra_drc,$(revision))))
+$(foreach revision,base eco metal1 eco_metal1,$(eval $(call extra_drc,$(revision))))
 $(foreach revision,base eco metal1 eco_metal1,$(eval $(call antenna_strict,$(revision))))
 
 # the marker count is seen to fail on a marker over the allowance (exit 1) and on a report without items (exit 2),
