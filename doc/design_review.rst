@@ -141,7 +141,7 @@ The plan of release 1.2 (plan, sections "Spare cells" and "Metal-only ECO") was 
      - ``record`` fails for a configuration without a row in runs/signoff.csv, as release 1.1's first release run did, and the Makefile's sign-off, release and sums targets cover only the two revisions.
      - serious
      - The four configurations are recorded with ``--record`` on a clean build and committed before the release run, and every such target covers all four.
-     - not yet run: release 1.2
+     - rows of all four configurations recorded from build S and committed (65ed319) before the release run; in release 1.2's release run (``make release`` on a clean clone of ae2a45f) each whole run's ``record`` item passes, and the sign-off, release and sums targets ran all four configurations (runs/r15_release_1_2.rst)
    * - M6
      - The ECO reroutes every net that gains or loses a pin, and the address nets run from the south pins to the index select, 530 um away. Their old wiring may lie on Metal4 or Metal5, which the sign-off would then hold unchanged.
      - serious

@@ -90,14 +90,14 @@ Clocks
      - 25 MHz
      - 300 ps and 50 ps
 
-The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions of release 1.1 the first round added two cells and resized 20 on the chip buffer's read path into the subtractor, moved 11 of them beside their places and rerouted 52 nets; the second resized one more. No clock cell changed, so the two layouts differ only in those cells, the fillers beside them, the rerouted nets and the metal fill, which each round writes again, and the Liberty views of the late change carry the budgets and checks at the new period.
+The two clocks are asynchronous, and the block synchronizes everything that crosses between them. The jitter of each clock at its pin must fit within the setup uncertainty above. The current stepping uses the base revision and the next stepping the late-change revision. The two have the same logic, pins and outline and differ only by the ECO rounds on the routed database. In the signed-off revisions of release 1.2 the first round resized 7 cells on the chip buffer's read path into the subtractor, moved 3 of them beside their places and rerouted 19 nets; the second resized two more, moved one and rerouted 6 nets. No cell was added and no spare cell changed. No clock cell changed, so the two layouts differ only in those cells, the fillers beside them, the rerouted nets and the metal fill, which each round writes again, and the Liberty views of the late change carry the budgets and checks at the new period.
 
-The margins differ. The base meets 119.04 MHz with +0.217 ns of setup slack at the slow corner by the sign-off's extraction, and +0.200 ns with its metal fill taken as grounded (see "Fill"); five of its endpoints (into ``u_subtractor/_1283_``, ``_1293_``, ``_1294_`` and two more from the chip buffer's read data) have less than the 0.2625 ns between the two periods under that bound, and these are the paths that the ECO repaired. The late change meets 122.88 MHz with +0.111 ns at the slow corner by the sign-off's extraction and +0.061 ns with the fill grounded. Hold slack is +0.031 ns at the fast corner in both by the sign-off's extraction, and +0.029 ns (base) and +0.031 ns (late change) with the fill grounded. The modem's own clock uncertainty at ``core_clk`` must stay within the 250 ps that the block was closed with.
+The margins differ (release 1.2, runs/, record "Release 1.2"). The base meets 119.04 MHz with +0.263 ns of setup slack at the slow corner by the sign-off's extraction, and +0.264 ns with its metal fill taken as grounded (see "Fill"). At 8.1380 ns and under that bound its worst endpoint, on the chip buffer's read path into the subtractor (``u_subtractor/_1313_`` and its neighbours), kept only +0.002 ns, less than the ECO rounds' 0.05 ns margin, and these are the paths that the ECO repaired. The late change meets 122.88 MHz with +0.097 ns at the slow corner by the sign-off's extraction and +0.073 ns with the fill grounded. Hold slack is +0.032 ns at the fast corner in both by the sign-off's extraction, and +0.030 ns (base) and +0.031 ns (late change) with the fill grounded. The metal revisions keep +0.241 ns (base's, +0.198 ns with the fill grounded) and +0.097 ns (late change's, +0.057 ns), and +0.030 ns of fast hold with the fill grounded. The modem's own clock uncertainty at ``core_clk`` must stay within the 250 ps that the block was closed with.
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; runs/, records "Repeatable flow", "Release 1.0.1" and "Release 1.1"; fill does not enter the sign-off's extraction, so release 1.1 gives the same figures). The ECO rounds changed no clock cell and no register; the late change reads the same figures but for the slow and typical minimum of ``core_clk``, 1 ps later (2.168 and 1.350 ns). The modem's tree should balance its leaf at each pin against the mean.
+The latency from each clock pin to the clock pins of the block's registers, as the whole sign-off runs of both revisions timed them in the ``func`` mode (``python3 flow/clock_latency.py build/signoff/NAME``; release 1.2, runs/, record "Release 1.2"). The ECO rounds changed no clock cell and no register; the late change reads the same figures within 2 ps (``core_clk`` maximum 2.890 ns slow, mean 1.585 and maximum 1.897 ns typical, mean 1.084 and maximum 1.314 ns fast), and the metal revisions within 2 ps of their starts. The modem's tree should balance its leaf at each pin against the mean.
 
 .. list-table::
    :header-rows: 1
@@ -106,14 +106,14 @@ The latency from each clock pin to the clock pins of the block's registers, as t
      - ``core_clk`` min / mean / max (ns)
      - ``fab_clk`` min / mean / max (ns)
    * - slow (1.08 V, 125 C)
-     - 2.167 / 2.489 / 2.897
-     - 1.315 / 1.616 / 1.996
+     - 2.162 / 2.468 / 2.888
+     - 1.248 / 1.542 / 1.926
    * - typical (1.2 V, 25 C)
-     - 1.349 / 1.601 / 1.902
-     - 0.806 / 0.990 / 1.243
+     - 1.346 / 1.584 / 1.896
+     - 0.767 / 0.947 / 1.200
    * - fast (1.32 V, -40 C)
-     - 0.905 / 1.096 / 1.324
-     - 0.518 / 0.632 / 0.809
+     - 0.903 / 1.083 / 1.313
+     - 0.495 / 0.606 / 0.779
 
 By the flow's clock report after the tree, the SRAM clock pins lead the register mean by 0.26 to 0.37 ns at the slow corner, which the read paths take as margin.
 
@@ -165,18 +165,18 @@ The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps inside the o
 
 The straps are 2.2 um wide at a pitch of 75.6 um on each net, so the two nets alternate every 37.8 um. They run from x = 17.76 um to x = 2326.56 um, except the straps level with the keep-out (the top four of ``VDD`` and the top three of ``VSS``), which end at x = 2030.065 um, west of it. No supply shape reaches the outline, and TopMetal2 is the top metal of SG13G2, so the modem's grid must reach the straps on TopMetal2 inside the outline.
 
-The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs of release 1.1 read 0.175% (2.10 mV at 119.04 MHz) and 0.181% (2.17 mV) at 122.88 MHz on the workload, both on ``VDD``. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
+The SRAM array supply is joined to ``VDD`` inside the block. The static IR drop of the block is held within 3% of the supply on each rail, measured from these pins; the sign-off runs of release 1.2 read 0.148% (1.77 mV at 119.04 MHz) and 0.153% (1.83 mV) at 122.88 MHz on the workload, both on ``VDD`` and so do the metal revisions. The drop of the modem's grid up to the pins adds to it and must be budgeted at the top.
 
 Fill
 ----
 
-The block carries its own fill, and its layout meets the kit's density rules as delivered (release 1.1; the plan, section "Fill", has the rules, and runs/, record "Fill stage", the trials):
+The block carries its own fill, and its layout meets the kit's density rules as delivered (releases 1.1 and 1.2; the plan, section "Fill", has the rules, and runs/, record "Fill stage", the trials):
 
 - metal fill on Metal1 to Metal5, TopMetal1 and TopMetal2, on the kit's filler datatype 22, in the database (DEF ``FILLS``) and in the GDS;
 - Activ fill (1/22) in the GDS alone, mostly in the margin between the core and the outline, since Activ fill may not lie over any cell; no GatPoly fill, since the cells and SRAMs give GatPoly 19%;
 - the kit's filler cells in the empty sites of the rows, as before.
 
-No fill lies in the keep-out, whose fill and density belong to the PLL, and none over an SRAM on Metal1 to Metal4, which the SRAMs draw on; Metal5 and the top metals are filled over them. Metal fill keeps at least 2 um from the outline on Metal1 to Metal5 and 5 um on TopMetal1 and TopMetal2, and Activ fill 1 um. Density of each layer over the outline, by the kit's density deck in the sign-off runs of release 1.1 (every 800 x 800 um window within its limits too):
+No fill lies in the keep-out, whose fill and density belong to the PLL, and none over an SRAM on Metal1 to Metal4, which the SRAMs draw on; Metal5 and the top metals are filled over them. Metal fill keeps at least 2 um from the outline on Metal1 to Metal5 and 5 um on TopMetal1 and TopMetal2, and Activ fill 1 um. Density of each layer over the outline, by the kit's density deck in the sign-off runs of release 1.2 (every 800 x 800 um window within its limits too):
 
 .. list-table::
    :header-rows: 1
@@ -184,40 +184,60 @@ No fill lies in the keep-out, whose fill and density belong to the PLL, and none
    * - layer
      - base
      - late change
+     - base's metal revision
+     - late change's metal revision
      - rule
    * - Activ
-     - 35.96%
-     - 35.96%
+     - 36.10%
+     - 36.10%
+     - 36.10%
+     - 36.10%
      - 35 to 55%
    * - GatPoly
-     - 18.99%
-     - 18.99%
+     - 18.81%
+     - 18.81%
+     - 18.81%
+     - 18.81%
      - at least 15%
    * - Metal1
-     - 38.61%
-     - 38.56%
+     - 38.60%
+     - 38.54%
+     - 38.60%
+     - 38.54%
      - 35 to 60%
    * - Metal2
-     - 36.63%
+     - 36.51%
+     - 36.30%
      - 36.50%
+     - 36.29%
      - 35 to 60%
    * - Metal3
-     - 37.05%
-     - 36.95%
+     - 36.83%
+     - 36.61%
+     - 36.83%
+     - 36.61%
      - 35 to 60%
    * - Metal4
-     - 40.11%
-     - 39.55%
+     - 39.23%
+     - 38.70%
+     - 39.23%
+     - 38.70%
      - 35 to 60%
    * - Metal5
-     - 39.78%
-     - 39.65%
+     - 39.74%
+     - 39.43%
+     - 39.73%
+     - 39.42%
      - 35 to 60%
    * - TopMetal1
-     - 31.81%
-     - 31.22%
+     - 31.23%
+     - 30.71%
+     - 31.23%
+     - 30.71%
      - 25 to 70%
    * - TopMetal2
+     - 35.33%
+     - 35.33%
      - 35.33%
      - 35.33%
      - 25 to 70%
@@ -230,7 +250,7 @@ What the modem top may and may not do:
 - The keep-out holds no shape of the block. The top fills it with the PLL's own rules.
 - The block meets the density rules in its own windows. A window of the top that takes in part of the block and part of its surroundings must be met by the top's layout around it, with the block's figures above.
 
-The sign-off's extraction does not read fill: the same extraction with and without the fill in the database gives the same SPEF, and the base's hand-off SPEF of release 1.1 equals that of release 1.0.1 byte for byte. The fill stays floating. Its coupling is bounded from above by an extraction that takes every fill shape as a wire at ground, and both revisions meet setup and hold under it as well (``make fill-bound``). What the fill costs, worst slack at the slow corner for setup and at both corners for hold:
+The sign-off's extraction does not read fill: the same extraction with and without the fill in the database gives the same SPEF, and the base's hand-off SPEF of release 1.1 equals that of release 1.0.1 byte for byte. The fill stays floating. Its coupling is bounded from above by an extraction that takes every fill shape as a wire at ground, and all four layouts meet setup and hold under it as well (``make fill-bound``). What the fill costs, worst slack at the slow corner for setup and at both corners for hold:
 
 .. list-table::
    :header-rows: 1
@@ -242,24 +262,44 @@ The sign-off's extraction does not read fill: the same extraction with and witho
      - hold, fast
    * - base, 119.04 MHz
      - sign-off's (fill not read)
-     - +0.217 ns
-     - +0.119 ns
-     - +0.031 ns
+     - +0.263 ns
+     - +0.128 ns
+     - +0.032 ns
    * - base, 119.04 MHz
      - fill grounded
-     - +0.200 ns
-     - +0.102 ns
-     - +0.029 ns
+     - +0.264 ns
+     - +0.130 ns
+     - +0.030 ns
    * - late change, 122.88 MHz
      - sign-off's (fill not read)
-     - +0.111 ns
-     - +0.126 ns
+     - +0.097 ns
+     - +0.128 ns
      - +0.032 ns
    * - late change, 122.88 MHz
      - fill grounded
-     - +0.061 ns
-     - +0.125 ns
+     - +0.073 ns
+     - +0.132 ns
      - +0.031 ns
+   * - base's metal revision
+     - sign-off's (fill not read)
+     - +0.241 ns
+     - +0.128 ns
+     - +0.032 ns
+   * - base's metal revision
+     - fill grounded
+     - +0.198 ns
+     - +0.130 ns
+     - +0.030 ns
+   * - late change's metal revision
+     - sign-off's (fill not read)
+     - +0.097 ns
+     - +0.128 ns
+     - +0.031 ns
+   * - late change's metal revision
+     - fill grounded
+     - +0.057 ns
+     - +0.132 ns
+     - +0.030 ns
 
 The hand-off carries both extractions: ``nandina_slic_slow.spef`` and ``nandina_slic_fast.spef`` by the sign-off's extraction, from which the Liberty views are written, and ``nandina_slic_fill_bound_slow.spef`` and ``nandina_slic_fill_bound_fast.spef`` with the fill grounded. A top that extracts the block with its fill, floating, should find its figures between the two.
 

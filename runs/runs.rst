@@ -276,3 +276,43 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0 in the scratch routing
      - 1,103,498 (8 spares used)
+   * - :doc:`r15_release_1_2`, release 1.2, base with spares (second build B: the same sums)
+     - ae2a45f
+     - 16
+     - GDS with fill, whole sign-off with density and ``--release``, SIGNOFF PASS
+     - +0.263; +0.264 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,103,462 (54,154 cells)
+   * - :doc:`r15_release_1_2`, release 1.2, late change at 8.1380 ns (second build B: the same sums)
+     - ae2a45f
+     - 16
+     - GDS with fill, whole sign-off with density and ``--release``, SIGNOFF PASS
+     - +0.097 (at 8.1380 ns); +0.073 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,103,498 (54,154 cells)
+   * - :doc:`r15_release_1_2`, release 1.2, base, metal revision 1 (VERSION) (second build B: the same sums)
+     - ae2a45f
+     - 16
+     - metal-only ECO, GDS, layer comparison, whole sign-off with ``frozen``, density and ``--release``, SIGNOFF PASS
+     - +0.241; +0.198 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,103,462 (16 spares used)
+   * - :doc:`r15_release_1_2`, release 1.2, late change, metal revision 1 (VERSION) (second build B: the same sums)
+     - ae2a45f
+     - 16
+     - metal-only ECO, GDS, layer comparison, whole sign-off with ``frozen``, density and ``--release``, SIGNOFF PASS
+     - +0.097 (at 8.1380 ns); +0.057 with the fill grounded
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,103,498 (8 spares used)

@@ -2,37 +2,36 @@
 
 Nandina-SLIC is the symbol-level code and multipath interference canceller of an HSPA handset modem, in IHP SG13G2. It sits between the first and second equalizer passes, regenerates the pilot and up to 15 SF16 data codes of one slot for two receive antennas at two samples per chip, and subtracts them from the buffered received samples. The block is one flat level, `nandina_slic`, with twelve 512 x 64 single-port SRAMs: eight hold a ring of 1.6 slots of received samples and four hold 3.2 slots of first-pass symbols. The base revision runs `core_clk` at 119.04 MHz; the late-change revision reaches 122.88 MHz by timing ECO on the routed base.
 
-![routed layout with its fill, base of release 1.1 (runs/r12_release_1_1.rst)](runs/r12_evidence/6_final.png)
+![routed base of release 1.2, cells by unit and spare cells in magenta (runs/r15_release_1_2.rst)](runs/r15_evidence/6_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the word lengths (`doc/word_lengths.rst`), the verification plan and runs (`doc/verification.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-The main branch has moved on from release 1.1: both revisions now carry spare cells, and each has a metal revision that adds a read-only `VERSION` register by a metal-only ECO. That work is not yet released; its state and working figures are in "Work toward release 1.2" below. The table here stays that of the last release.
-
-Figures are from release 1.1, commit 4c66e92: its release run built the flow of ed319a9 from a clean checkout with an empty build folder (`make release`), and ran `make release` again in that build folder once `runs/signoff.csv` had been recorded (4c66e92 differs from ed319a9 only in that file); recorded in `runs/r12_release_1_1.rst`, unless a row names another run. The block carries its own metal and Activ fill and meets the kit's density rules, which the locked limits now run. The base revision ends **SIGNOFF PASS** (31 checks passed; frozen, levels and faults not applicable) and the 122.88 MHz revision ends **SIGNOFF PASS** (32 passed; levels and faults not applicable), and `signoff run --release` passes for both. Both revisions also meet setup and hold with their metal fill taken as grounded wires, an extraction that the sign-off does not make (see "Fill"). The pending list `tb/pending` is empty. Two clean builds in different checkout paths and environments give the same databases, views and GDS (`runs/r12_release_1_1.rst`).
+Figures are from release 1.2, commit ae2a45f: `make release` on a clean clone with an empty build folder, 8 threads, recorded in `runs/r15_release_1_2.rst` (release run A), unless a row names another run. Release 1.2 adds spare cells to both revisions and a metal revision of each that adds the read-only `VERSION` register by a metal-only ECO (see "Release 1.2"). All four configurations end **SIGNOFF PASS**: the base with 31 checks passed (frozen, levels and faults not applicable), the 122.88 MHz late change and both metal revisions with 32 passed each (levels and faults not applicable), and `signoff run --release` passes for all four. All four also meet setup and hold with their metal fill taken as grounded wires, an extraction that the sign-off does not make (see "Fill"). The pending list `tb/pending` is empty. A second clean build in another checkout path and environment gives the same databases, views and GDS (`runs/r15_release_1_2.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput, `FIGURE slot_cycles` | at most 40,960 cycles | 40,960 | sign-off bench, `+test=workload` |
 | regeneration error | at least 30 dB below chip power | -32.1 dB or better, bit-true, single path and Vehicular A at offsets 0, 1/4, 1/2 chip | `python3 model/regen_error.py` |
-| testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim passes on the synthesized and the final netlist | whole sign-off run |
+| testbench | every run passes, on RTL and netlists | 12 of 12 runs in each revision (the metal revisions run the bench with their `VERSION` checks); gatesim passes on the synthesized and the final netlist | whole sign-off runs |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | whole sign-off run |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | whole sign-off run |
 | size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 36,033 cells at `WINDOW_CHIPS` = 16 (35,694 at RTL freeze, 40,820 at 20) | whole sign-off run, runs/r01_first_synthesis.rst |
 | outline | 3:2 at 54% starting utilization, fixed at RTL freeze | 2344.7 x 1563.1 um, 3,665,063 um2 | whole sign-off run (goal on `die_area_um2`) |
-| setup at 119.04 MHz, slow corner | WNS >= 0 | +0.217 ns; +0.200 ns with the fill grounded | whole sign-off run, base; `make fill-bound-base` |
-| setup at 122.88 MHz, slow corner | WNS >= 0 | +0.111 ns; +0.061 ns with the fill grounded | whole sign-off run, late change; `make fill-bound-eco` |
-| hold, every corner | no violation | base +0.031 ns fast, +0.060 ns typical, +0.119 ns slow; late change +0.032 ns fast, +0.069 ns typical, +0.126 ns slow; with the fill grounded +0.029 / +0.102 ns (base) and +0.031 / +0.125 ns (late change), fast / slow | whole sign-off runs; `make fill-bound` |
-| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.301 ns in `func` (0.380 ns in `shift`, against its 1.2 ns); pin slew 81 ps | whole sign-off runs |
+| setup at 119.04 MHz, slow corner | WNS >= 0 | base +0.263 ns, +0.264 ns with the fill grounded; metal revision +0.241 ns, +0.198 ns with the fill grounded | whole sign-off runs; `make fill-bound-base`, `fill-bound-metal1` |
+| setup at 122.88 MHz, slow corner | WNS >= 0 | late change +0.097 ns, +0.073 ns with the fill grounded; metal revision +0.097 ns, +0.057 ns with the fill grounded | whole sign-off runs; `make fill-bound-eco`, `fill-bound-eco_metal1` |
+| hold, every corner | no violation | base and late change +0.032 ns fast, +0.066 ns typical, +0.128 ns slow; metal revisions +0.032 ns (base's) and +0.031 ns (late change's) fast, +0.066 ns typical, +0.128 ns slow; with the fill grounded +0.030 to +0.031 ns fast and +0.130 to +0.132 ns slow in all four | whole sign-off runs; `make fill-bound` |
+| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | 0.295 ns in `func` and in `shift` (against 0.5 and 1.2 ns), 0.296 ns in the metal revisions; pin slew 84 ps | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | clean | whole sign-off runs |
-| static IR drop | within 3% per rail | 0.175% (2.10 mV) base, 0.181% (2.17 mV) late change | whole sign-off runs |
-| power on the workload | reported | 48.4 mW at 119.04 MHz, 50.0 mW at 122.88 MHz (clock 17.0 and 17.5 mW) | whole sign-off runs |
-| DRC, LVS, routing | clean | clean (main rules and density rules); the kit's extra rules, run once on each revision of release 1.1 with the density rules, count no marker | whole sign-off runs; `make extra-drc-base`, `extra-drc-eco` |
-| density | the kit's density rules | every global and window rule met; lowest margins Activ 35.96% and Metal2 36.50% against 35% | whole sign-off runs (the `drc` item), runs/r12_release_1_1.rst |
-| antenna | clean | clean | whole sign-off runs |
-| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist (10,038 scan flops on 8 chains) | `make scan-shift`, `make four-state` |
-| 122.88 MHz by ECO | signed off, at most 3% of instances touched | signed off with 2 instances added and 21 resized, 12 of them moved (share 0.00068 by the goal's count) | see "Late change" |
+| static IR drop | within 3% per rail | 0.148% (1.77 mV) base and its metal revision, 0.153% (1.83 mV) late change and its metal revision | whole sign-off runs |
+| power on the workload | reported | 48.2 mW at 119.04 MHz, 49.8 mW at 122.88 MHz (clock 16.8 and 17.3 mW); the metal revisions within 0.01 mW of their starts | whole sign-off runs |
+| DRC, LVS, routing | clean | clean (main rules and density rules); the kit's extra rules with the density rules count no marker on any of the four layouts | whole sign-off runs; `make extra-drc-base`, `extra-drc-eco`, `extra-drc-metal1`, `extra-drc-eco_metal1` on the second clean build (runs/r15_release_1_2.rst) |
+| density | the kit's density rules | every global and window rule met; lowest margins Activ 36.10% and Metal2 36.51% (base) and 36.29% (late change's metal revision) against 35% | whole sign-off runs (the `drc` item) |
+| antenna | clean | clean; the stricter antenna deck finds no marker on any of the four layouts | whole sign-off runs; `make antenna-strict-*` (runs/r15_release_1_2.rst) |
+| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlist of all four layouts (10,038 scan flops on 8 chains; spare flops on no chain, their ties checked) | `make scan-shift`, `four-state`, `metal-gate-metal1`, `metal-gate-eco_metal1` |
+| 122.88 MHz by ECO | signed off, at most 3% of instances touched | signed off with 9 instances resized, 4 of them moved (share 0.00024 by the goal's count) | see "Late change" |
+| spare cells, metal-only change | a later fix in metal and vias alone (release 1.2) | 2,860 spare cells (5.28% of cells, 3.06% of cell area), every logic cell within 92.9 um of a cluster; `VERSION` added on 16 and 8 spares, every layer below Metal1 unchanged, nine masks changed, frozen base layers, pins, outline, clock tree and top metals held by the sign-off | runs/r13_spare_cells.rst, runs/r14_metal_eco.rst, whole sign-off runs of the metal revisions |
 
 ## Status
 
@@ -45,18 +44,20 @@ Closed:
 - testbench of twelve runs, passing on RTL and netlists, with coverage and mutants above their bars, all in CI;
 - constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree with clock gates copied per branch region, buffers at the SRAM read outputs, wire estimates fitted to the kit's extraction, repair on the global routes, detailed routing with no overflow or router violation, and closing rounds judged on per-corner extraction with antenna buffers where diodes do not serve;
 - the base revision signed off at 119.04 MHz, and the late-change revision signed off at 122.88 MHz from the frozen base, both from a clean checkout with an empty build folder and with `--release`;
+- spare cells in both revisions, and a metal revision of each that adds the read-only `VERSION` register on the spares in metal and vias alone, both signed off from the same clean checkout with `--release` (frozen base layers, pins, outline, clock tree and top metals);
 - scan shift simulation through all eight chains and the four-state reset simulation, each seen to fail once on a bad input;
-- hand-off views of both revisions (GDS with its fill, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner by the sign-off's extraction and with the fill grounded, SDC, pin table), the small ones committed in `handoff/` and `handoff/eco/` and held to a fresh build by each sign-off; the two pin tables match row for row;
+- hand-off views of all four layouts (GDS with its fill, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner by the sign-off's extraction and with the fill grounded, SDC, pin table), the small ones committed in `handoff/`, `handoff/eco/`, `handoff/metal1/` and `handoff/eco_metal1/` and held to a fresh build by each sign-off; the pin tables match row for row;
 - the block's own fill: metal fill on Metal1 to TopMetal2 in the database by a fill stage after the last closing round and after each ECO round, Activ fill in the GDS, none in the keep-out or over the SRAMs' layers, fill kept clear of critical nets; both revisions meet the kit's density rules in the whole sign-off, and meet setup and hold with the fill taken as grounded wires as well as by the sign-off's extraction, which does not read fill (`runs/r11_fill.rst`, plan and integration notes, section "Fill");
 - a flow that repeats across checkout paths and environments: the two steps whose results followed the memory addresses of the tool's objects were found by running each on its own from one saved database in two environments, and replaced (detailed placement's mirroring, later removed as it reached no routed layout; the clock stage's branch order); extractions and GDS are written without the time of writing; every stage database and view of two clean builds in different paths is the same, and CI holds its own placed database to a committed digest (`runs/r09_repeatable_flow.rst`);
-- release 1.1 (see "Release 1.1"), after releases 1.0.1 and 1.0.
+- release 1.2 (see "Release 1.2"), after releases 1.1, 1.0.1 and 1.0.
 
 Open:
-- Nothing of the two revisions' targets.
-- With its metal fill taken as grounded, the late change keeps +0.061 ns of setup slack at 122.88 MHz (+0.111 ns by the sign-off's extraction), on the chip buffer's read path into the subtractor. Grounded fill is an upper bound on floating fill's coupling; the bound is a project script, not a sign-off check (`make fill-bound`, `flow/fill_bound_check.py`).
-- The density margins are small on two layers: Activ 35.96% and Metal2 36.50% to 36.63% against 35%. Activ can only be filled outside the cells (mostly the margin between core and outline), and Metal2 fill is already at the kit's least distances outside the SRAMs; a later change that takes room from either must be checked against them.
-- Repeatability was shown on one host only: the builds compared differ in checkout path, environment size, locale and temporary folder, not in processor, kernel or tool build. The rebuild of release 1.0.1 at the start of release 1.1's work gave the same sums as its release run, on the same machine instance (booted before that release run; runs/r12_release_1_1.rst), so it shows no more than that. The sums hold for the installed OpenROAD, Yosys and KLayout; another tool version gives another layout, and the placed-database digest is renewed when the flow changes on purpose.
-- Checks beyond the release bar leave listed points. The stricter antenna deck, run on release 1.0.1's layout (runs/r10_release_1_0_1.rst) and not run again on release 1.1's (the base's wires are release 1.0.1's and fill joins no gate; the late change's 52 rerouted nets were not checked with it), (`make antenna-strict-base`, `antenna-strict-eco`) finds on both revisions four gate shapes, at (1799.67, 1085.98 to 1087.62) and (1762.65 to 1764.00, 711.68 to 713.57) um, at cumulative ratios of 200.4 and 200.2 against 200 (16 markers over Metal4 to TopMetal2), within the ratio of 220 that may stand; they are listed, not repaired. The kit's extra rules with the density rules, run once on each revision of release 1.1 (`make extra-drc-base`, `extra-drc-eco`, runs/r12_release_1_1.rst), count no marker; their wells table, as in the main runs, writes 2,064 NW.b1 markers on each revision, all inside the twelve SRAM outlines, which the sign-off takes as the kit's black boxes and does not count.
+- Nothing of the revisions' targets.
+- With its metal fill taken as grounded, the late change keeps +0.073 ns of setup slack at 122.88 MHz (+0.097 ns by the sign-off's extraction), and its metal revision +0.057 ns, on the chip buffer's read path into the subtractor. Grounded fill is an upper bound on floating fill's coupling; the bound is a project script, not a sign-off check (`make fill-bound`, `flow/fill_bound_check.py`).
+- The density margins are small on two layers: Activ 36.10% and Metal2 36.29% to 36.51% against 35%. Activ can only be filled outside the cells (mostly the margin between core and outline), and Metal2 fill is already at the kit's least distances outside the SRAMs; a later change that takes room from either must be checked against them.
+- Repeatability was shown on two processor models of one machine kind only: release 1.2's two clean builds differ in checkout path, environment size, locale and temporary folder, and ran on an AMD EPYC of model 17; their hand-off Liberty, SDC, LEF and pin tables of all four layouts equal the committed ones, written from a build on model 1 (runs/r15_release_1_2.rst). Kernel and tool builds were the same throughout. The sums hold for the installed OpenROAD, Yosys and KLayout; another tool version gives another layout, and the placed-database digest is renewed when the flow changes on purpose.
+- Checks beyond the release bar were run on all four layouts of release 1.2 and count no marker: the stricter antenna deck (`make antenna-strict-*`) and the kit's extra rules with the density rules (`make extra-drc-*`), both on the second clean build of release 1.2, whose layouts are the release run's (runs/r15_release_1_2.rst). Their wells table writes 2,064 NW.b1 markers on each layout, all inside the twelve SRAM outlines, which the sign-off takes as the kit's black boxes and does not count; they are listed, not repaired.
+- Each metal revision changes nine masks (Metal1 to Metal5, Via1 to Via4), because the rerouted nets' old wiring reached Metal5 and the scratch routing takes a changed net's old wiring out rather than adding a branch to it; a revision on fewer masks would need that (runs/r14_metal_eco.rst).
 
 Known points:
 - The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 16% above it at the smallest accepted window.
@@ -69,36 +70,64 @@ Known points:
 - The testbench's fabric-reset run cannot tell the old configuration set from the new one, since both give the same output in the case used. It shows that the set is never a mix.
 - The scan shift simulation checks shifting only, with a clock-to-output delay of 0.1 ns on the flops and no other delays, and toggles `scan_en` but not `test_mode`. A registered `scan_en` would not be caught by the toggles alone; the netlist trace shows that every SCE pin reaches the port through buffers only.
 
-## Work toward release 1.2
+## Release 1.2
 
-Release 1.2 adds spare cells to both revisions and proves them with one functional change made in metal and vias alone on each revision: a read-only register `VERSION` at 0x2C that tells the revisions apart on the bus ("Nandina-SLIC interface", section "AHB-Lite slave"; plan, sections "Spare cells" and "Metal-only ECO"). The figures below are from working build S, a build of the base flow of commit cca9e5e from an empty build folder (runs/r13_spare_cells.rst), and from the metal-only ECO on it (runs/r14_metal_eco.rst). They are not a release: the release run from a clean clone, the record of `runs/signoff.csv` for four configurations before it, and the second clean build for the sums have not been made.
+Release 1.2 is commit ae2a45f. The repository keeps no tag; this section and the run record name the commit. Its release run is recorded in `runs/r15_release_1_2.rst`, the spare cells in `runs/r13_spare_cells.rst` and the metal-only ECO in `runs/r14_metal_eco.rst`.
 
-| configuration | what it is | whole sign-off run on build S | setup / hold fast, fill grounded |
-| --- | --- | --- | --- |
-| `signoff/nandina_slic.toml` | base with spares, 119.04 MHz | **SIGNOFF PASS** (31 passed) once its rows were recorded; before, every item but `record` (cell area 3.1% over release 1.1's row) | +0.264 / +0.030 ns |
-| `signoff/nandina_slic_eco.toml` | late change with spares, 122.88 MHz | recording run SIGNOFF PASS (31 passed, `record` not applicable); before, every item but `record` (touched share 0.00024 against release 1.1's 0.00068) | +0.073 / +0.031 ns |
-| `signoff/nandina_slic_metal1.toml` | base, metal revision 1, `VERSION` = 0x00001F01 | **SIGNOFF PASS** (32 passed, frozen and equiv among them) in `make signoff-metal` once its rows were recorded; before, every item but `record`, which had no row | +0.198 / +0.030 ns |
-| `signoff/nandina_slic_eco_metal1.toml` | late change, metal revision 1, `VERSION` = 0x00002001 | **SIGNOFF PASS** (32 passed) once its rows were recorded, also in `make signoff-metal` | +0.057 / +0.030 ns |
+Changed since release 1.1 (the RTL in `rtl/`, constraints, floorplan, outline, pins, grid, clock-tree topology, locked testbench and targets are unchanged):
+- Spare cells in both revisions (plan, section "Spare cells"): a stage after global placement (`flow/spares.tcl`) puts 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed through every later stage, and the spare flops are on no clock net and no chain; stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
+- Both revisions rebuilt with the spares: the base closes at +0.263 ns (was +0.217 ns), the late change's rounds resized 9 cells and moved 4 (share 0.00024, was 0.00068) and end at +0.097 ns (+0.073 ns with the fill grounded). Utilization of the core less macros and keep-out 68.2% (was 66.2%); IR drop 0.148% and 0.153% (was 0.175% and 0.181%); power 48.2 and 49.8 mW (was 48.4 and 50.0 mW). Their hand-off Liberty and SDC are new; LEF and pin tables are unchanged.
+- A metal revision of each (`signoff/nandina_slic_metal1.toml`, `signoff/nandina_slic_eco_metal1.toml`) adds the read-only register `VERSION` at 0x2C ("Nandina-SLIC interface", section "AHB-Lite slave"): 0x00001F01 in the 119.04 MHz revision and 0x00002001 in the 122.88 MHz revision; the spare-cell layouts without the ECO still answer 0x2C with ERROR. `eco/` holds the RTL and testbench patches, which make applies to copies in the build folder; `make metal-bench` (in CI) passes both patched benches and sees them fail on the unpatched RTL. The ECO (`flow/metal_eco.tcl`, `metal_route.tcl`, `metal_finish.tcl`) rewires 16 spares (base) and 8 spares (late change) near the AHB registers, adds, removes, moves and resizes no instance, routes the 38 and 24 changed nets on Metal1 to Metal3 in a scratch session with every other net held, and takes out only the fill that meets the new wires. Every layer below Metal1 is unchanged (`flow/layer_compare.py`, seen to fail on a bad input); nine masks change (Metal1 to Metal5, Via1 to Via4). The sign-off's `frozen` item holds the base layers, pins, pin order, outline, clock tree and the top metals with their vias. Setup +0.241 ns (base's revision, +0.198 ns with the fill grounded) and +0.097 ns at 122.88 MHz (late change's, +0.057 ns).
+- The Makefile's `signoff`, `release`, `release-sums` and `stage-sums` cover all four configurations, and `runs/signoff.csv` holds rows for all four, recorded with `--record` and committed before the release run.
 
-- Spares: 139 clusters of 20 cells (inverters, NAND2, NOR2, NAND4, NOR4, AND-OR-invert, OR-AND-invert, XOR2, MUX2, `buf_4`, a scan flop with reset, and their ties) on a 125 um grid and wherever logic was still over 90 um from one, and 8 clusters of four inverters and four NAND2 at the registers that drive `ahb_hrdata`: 2,860 cells, 5.28% of the cells and 3.06% of the cell area; every logic cell lies within 92.9 um of a cluster. Logic spares are `dont_touch`, every spare stays fixed, the spare flops are on no clock net and no chain, and stitching, the floorplan check and the scan shift simulation check their ties instead (each seen to fail on one untied input, `make spare-selftest`).
-- Both revisions were rebuilt with the spares; the late change's rounds resized 9 cells and moved 4 (share 0.00024). The stricter antenna deck finds no marker on any of the four layouts of build S, and the kit's extra DRC rules count none on the base and the late change (2,064 NW.b1 markers inside the SRAM outlines on each, as before, listed and not counted).
-- Metal revisions (`make metal1`, `make eco_metal1`): the base's uses 16 spares and reroutes 38 nets, the late change's 8 spares and 24 nets, on Metal1 to Metal3 alone, in a scratch session with every other net held. Every layer below Metal1 is unchanged (`flow/layer_compare.py`); nine masks change, Metal1 to Metal5 and Via1 to Via4, since the rerouted nets' old wiring reached Metal5; the top metals and their vias are held by the sign-off. `make metal-bench` (in CI) passes both revisions' patched testbenches and sees them fail on the unpatched RTL.
+Release run: `make release` on a clean clone of ae2a45f with an empty build folder, 8 threads (20:23 to 01:46 UTC). All four whole runs ended **SIGNOFF PASS** (base 31 passed; late change, base metal revision and late-change metal revision 32 passed each), each ECO round's own `equiv` and `frozen` run passed, and all four `signoff run --release` runs ended SIGNOFF PASS. Each whole run's `record` item found its figures equal to the rows of `runs/signoff.csv`. A second clean build of the same commit (a checkout path 89 characters longer, an 11,000-character variable, another locale and temporary folder) gives the same SHA-256 for all 32 built views and all 86 stage files. The routed databases, GDS, netlists and SPEF are built by `make` and not committed; their SHA-256 (paths under the build folder, `build/release/SHA256SUMS`):
 
-`runs/signoff.csv` holds rows for all four configurations, recorded from build S (each recording run ended SIGNOFF PASS). With them, whole sign-off runs on build S of the base and of both metal revisions end **SIGNOFF PASS** (31, 32 and 32 passed; runs/r14_metal_eco.rst), and the late change's recording run did too; these are working-build runs, not the release. The CI dry run of 0c70c36 on a clean clone with an empty HOME passed in 9 min 42 s.
-
-Open for release 1.2: the release itself (`make release` from a clean clone, whose figures must repeat build S's rows, and a second clean build for the sums); the four-configuration `make release` has not yet run as one command (`make signoff-metal` has, on build S); the kit's extra DRC rules on the two metal revisions. A metal revision that changes fewer masks would need the rerouted nets' old wiring kept and only a branch added to each, which the scratch routing does not do (runs/r14_metal_eco.rst).
+```
+2e4d0149c09321d866b0752eda4083923b3415e03271106af337ff4aa06f7e42  flow/results/ihp-sg13g2/nandina_slic/base/6_final.odb
+2d103f3dd334d90efbb05e4b92f48c2fe56eeebb4115e2c485469ad6eca31e9e  flow/results/ihp-sg13g2/nandina_slic/base/6_final.gds
+a1ca52bba1cd8b3d807372e39afb2857c87392709154abc8fe67cb2f3a70fe93  flow/results/ihp-sg13g2/nandina_slic/eco/6_final.odb
+8f4b1f01b17a25b19de8b4b1593b6be03a49db0f9735b235b3ec9f47e45b15f1  flow/results/ihp-sg13g2/nandina_slic/eco/6_final.gds
+f6eecaac65f9bbdaadc66f2f47de81787f1193ea1caad82a86bcc6019d9931dd  flow/results/ihp-sg13g2/nandina_slic/metal1/6_final.odb
+f12b6dd71d32572bfe451700dadd412e5758bf45382f1a8504cec6db2590cc47  flow/results/ihp-sg13g2/nandina_slic/metal1/6_final.gds
+a445c540d8c717a71ca042ec28d5f7c94f959c212f546913c43cab441529e686  flow/results/ihp-sg13g2/nandina_slic/eco_metal1/6_final.odb
+5026579410035b441f53b976747f7dc1d04846abc9b939cba52e185c2308c812  flow/results/ihp-sg13g2/nandina_slic/eco_metal1/6_final.gds
+2d103f3dd334d90efbb05e4b92f48c2fe56eeebb4115e2c485469ad6eca31e9e  handoff/nandina_slic.gds
+7063eadfc400ffe94790e80d8c38332e408cc9d1184f651a21161f035955b93a  handoff/nandina_slic.v
+914d05fc18bd8d6b14ae59c84e1b9955c07f851173c3051dd785ec923d3abe8b  handoff/nandina_slic_slow.spef
+c088b5a0ab39a01a1106330cfef10a937fc80bde4040deab6d33bb1b11c74100  handoff/nandina_slic_fast.spef
+fc3cf29615ee7b1bc69fefc58ee4f62029a0358758d5fc2b6e7c3b2c94def91b  handoff/nandina_slic_fill_bound_slow.spef
+41d093a03787561bc7b88b273fc0e2a992c03875c7ddbdadb6b2efc8c62daebb  handoff/nandina_slic_fill_bound_fast.spef
+8f4b1f01b17a25b19de8b4b1593b6be03a49db0f9735b235b3ec9f47e45b15f1  handoff_eco/nandina_slic.gds
+8b57fe45735c6847b55d6b42f255f27dcc7673acc361cc93880ea30693ff97f6  handoff_eco/nandina_slic.v
+aa6a66d946c4a632693e5215ea1d4485e26a0adbed1737b09d229378b7b70d3b  handoff_eco/nandina_slic_slow.spef
+e5ecedb508f0463d446cbabc294e36738db46e96098a72df18c0bd72b1c4f39e  handoff_eco/nandina_slic_fast.spef
+7151121265741005581f6d279867452ff46b31a2f8ae7c742a528c47606b2fa0  handoff_eco/nandina_slic_fill_bound_slow.spef
+a8c2358917adceac1360211463841c82d0ab54cb7104cdb3cc95fcdbc1b64486  handoff_eco/nandina_slic_fill_bound_fast.spef
+f12b6dd71d32572bfe451700dadd412e5758bf45382f1a8504cec6db2590cc47  handoff_metal1/nandina_slic.gds
+093ea3a2db6339f91489308f35035bbe86f8543c69ae22e74bf5a96d5038eef5  handoff_metal1/nandina_slic.v
+94f578d3713aa7824868dcc4664381845a785f91f8e3553d7f289b6da9b5fc4f  handoff_metal1/nandina_slic_slow.spef
+7c5afa034d8330a3891d9a9ad0247cefb1765f004b35e574a63776c8ca27ae8d  handoff_metal1/nandina_slic_fast.spef
+016af00f92c292d34a0a48ed6b0b00fc94a607be942e13ac55580bd42b0806c3  handoff_metal1/nandina_slic_fill_bound_slow.spef
+087644bdd8d2310b9c458d572cfe2b4f7f850d924263ae54121190dc08a9ec7c  handoff_metal1/nandina_slic_fill_bound_fast.spef
+5026579410035b441f53b976747f7dc1d04846abc9b939cba52e185c2308c812  handoff_eco_metal1/nandina_slic.gds
+258fc357ec22540e64517d7a4f9eb017404c7d52825f8846c2369ecdeb2d18c1  handoff_eco_metal1/nandina_slic.v
+6057c2452a584d1e883d699a6ae777b68557a4dc4e018a4453dcf82aff1ca9d9  handoff_eco_metal1/nandina_slic_slow.spef
+60f075e2a4f40bdbd6339af87a3954e9a6122bf7389216cd1a4eec67df903944  handoff_eco_metal1/nandina_slic_fast.spef
+5190e047e946174fc27fb4c81be550b48ac3acccf69dc6a0dd4e6a8592040882  handoff_eco_metal1/nandina_slic_fill_bound_slow.spef
+3302b5819130a2e4995498f5d2133263254360ae14ad4ce1d23b903f6358c9a0  handoff_eco_metal1/nandina_slic_fill_bound_fast.spef
+```
 
 ## Late change
 
-The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the signed-off, filled routed base of the release run. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`. Each round removes all metal fill, repairs setup to 0.05 ns beyond zero and hold, reroutes, and writes the fill again, kept clear of the critical and rerouted nets. Each is timed on its own extraction with the fill taken as grounded wires, at the sign-off's corners and constraints, and each round's database is run through the sign-off's `equiv` and `frozen` items on its own (`make eco-round-checks`). Figures from the release run of 1.1 (runs/r12_release_1_1.rst), with the fill grounded:
+The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the signed-off, filled routed base of the release run. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`. Each round removes all metal fill, repairs setup to 0.05 ns beyond zero and hold, reroutes, and writes the fill again, kept clear of the critical and rerouted nets. Each is timed on its own extraction with the fill taken as grounded wires, at the sign-off's corners and constraints, and each round's database is run through the sign-off's `equiv` and `frozen` items on its own (`make eco-round-checks`). Figures from the release run of 1.2 (runs/r15_release_1_2.rst), with the fill grounded:
 
-| round | setup WNS / TNS, slow (func) | hold WNS slow / fast | failing endpoints | added / resized / moved / removed (this round) | share of the base's 51,419 (round, since base) | equiv and frozen on the round's database |
+| round | setup WNS / TNS, slow (func) | hold WNS slow / fast | failing endpoints | added / resized / moved / removed (this round) | share of the base's 54,154 (round, since base) | equiv and frozen on the round's database |
 | --- | --- | --- | --- | --- | --- | --- |
-| 0, frozen filled base at 8.1380 ns | -0.062 / -0.216 ns | +0.102 / +0.029 ns | 5 | none | 0, 0 | the base itself |
-| 1 | +0.007 / 0 ns | +0.123 / +0.031 ns | 0 | 2 / 20 / 11 / 0 | 0.00064, 0.00064 | pass, pass |
-| 2 (final) | +0.061 / 0 ns | +0.125 / +0.031 ns | 0 | 0 / 1 / 1 / 0 | 0.00004, 0.00068 | pass, pass |
+| 0, frozen filled base at 8.1380 ns | +0.002 / 0 ns | +0.130 / +0.030 ns | 0 | none | 0, 0 | the base itself |
+| 1 | -0.098 / -0.098 ns | +0.130 / +0.031 ns | 1 | 0 / 7 / 3 / 0 | 0.00018, 0.00018 | pass, pass |
+| 2 (final) | +0.073 / 0 ns | +0.132 / +0.031 ns | 0 | 0 / 2 / 1 / 0 | 0.00006, 0.00024 | pass, pass |
 
-The share counts a resized cell that also moved twice, as the sign-off's goal does: (2 + 0 + 21 + 12) / 51,419 since the base. By the sign-off's own extraction, which does not read fill, the final database has +0.111 ns of setup slack and +0.032 ns of hold slack. Round 1 worked on the chip buffer's read path into the subtractor, the five endpoints that the grounded fill put below 0.2625 ns in the base; its new wires and fill took most of its 0.05 ns margin back (+0.007 ns), and round 2 resized one more cell. The clock-tree check finds the tree unchanged, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row (`make eco-handoff`).
+The share counts a resized cell that also moved twice, as the sign-off's goal does: (0 + 0 + 9 + 4) / 54,154 since the base. By the sign-off's own extraction, which does not read fill, the final database has +0.097 ns of setup slack and +0.032 ns of hold slack. The base met 8.1380 ns with the fill grounded by only 0.002 ns, below the rounds' 0.05 ns margin, so round 1 worked on the chip buffer's read path into the subtractor; its rerouting and new fill left that endpoint at -0.098 ns, and round 2 resized two more cells and moved one, ending at +0.073 ns. The final database still holds all 2,860 spares fixed, with every unused one tied (`make check-spares`, runs/r15_release_1_2.rst). The clock-tree check finds the tree unchanged, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row (`make eco-handoff`). Release 1.1's rounds on the base without spares are in runs/r12_release_1_1.rst.
 
 ## Release 1.1
 
@@ -196,7 +225,7 @@ The project needs the `signoff` command (the sign-off, installed on the machine)
 | `make eco-finish` | the late-change ECO rounds on the filled routed base (`ECO_ROUNDS`, default 2), each removing and writing the fill again and judged on its own extraction with the fill grounded, then the final database, GDS and the clock-tree topology check |
 | `make fill-bound`, `fill-bound-base`, `fill-bound-eco` | each revision timed at the slow and fast corners in both modes with its metal fill taken as grounded wires, every report held to zero slack by `flow/fill_bound_check.py` |
 | `make eco-handoff` | the late change's hand-off views in `build/handoff_eco`, with its pin table compared with the base's |
-| `make antenna-strict-base`, `antenna-strict-eco`, `antenna-strict-metal1`, `antenna-strict-eco_metal1`, `extra-drc-base`, `extra-drc-eco` | checks beyond the release bar on each revision's final GDS: a stricter copy of the kit's antenna deck, built in `build/extra`, and the kit's extra DRC rules |
+| `make antenna-strict-base`, `antenna-strict-eco`, `antenna-strict-metal1`, `antenna-strict-eco_metal1`, `extra-drc-base`, `extra-drc-eco`, `extra-drc-metal1`, `extra-drc-eco_metal1` | checks beyond the release bar on each revision's final GDS: a stricter copy of the kit's antenna deck, built in `build/extra`, and the kit's extra DRC rules |
 | `make evidence EVIDENCE=DIR` | report excerpts and the two layout pictures of a finished flow and sign-off run, for a run record |
 | `make signoff` | every stage from a clean checkout to GDS, the scan shift and four-state simulations, the hand-off views, the fill bound and the whole sign-off run of the base (`make signoff-base`), then the ECO rounds, the late change's hand-off views, the ECO round checks, its fill bound and its sign-off run (`make signoff-eco`) |
 | `make eco-round-checks` | each ECO round's database through the sign-off's `equiv` and `frozen` items, with `signoff/nandina_slic_eco_round.toml` |
