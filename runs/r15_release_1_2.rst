@@ -110,7 +110,7 @@ Sign-off figures
      - 9 of 9 (base layers, pins, pin order, outline, clock tree, TopMetal1, TopMetal2, TopVia1, TopVia2)
      - 9 of 9 (the same)
 
-Capacitance, transition, fanout, antenna, DRC with the density rules, LVS and routing are clean in all four; coverage 99.7% of lines and 99.5% of branches, mutants 96.7% and 100% in control, the bench 40,960 cycles a slot. The figures of all four runs equal the rows of ``runs/signoff.csv`` that were recorded from build S (each ``record`` item passed with the same printed values), and the base's and late change's figures equal those of build S in runs/r13_spare_cells.rst. The ECO rounds of A resized 7 cells and moved 3 (round 1, -0.098 ns with the fill grounded), then resized 2 and moved 1 (round 2, +0.073 ns), as in build S.
+Capacitance, transition, fanout, antenna, DRC with the density rules, LVS and routing are clean in all four; coverage 99.7% of lines and 99.5% of branches, mutants 96.7% and 100% in control, the bench 40,960 cycles a slot. The figures of all four runs equal the rows of ``runs/signoff.csv`` that were recorded from build S (each ``record`` item passed with the same printed values), and the base's and late change's figures equal those of build S in runs/r13_spare_cells.rst. The ECO rounds of A resized 7 cells and moved 3 (round 1, -0.098 ns with the fill grounded), then resized 2 and moved 1 (round 2, +0.073 ns), as in build S. The base's first closing round put one antenna buffer beside a gate pin that the diodes left over the ratio (``[INFO FLW-0602] 1 antenna buffers beside gate pins that the diodes left over the ratio`` in ``5_3_close_1.log``), as in build S.
 
 Checks beyond the release bar
 -----------------------------
@@ -124,7 +124,7 @@ The stricter antenna deck on all four final GDS of B (``make -j4 antenna-strict-
 CI
 --
 
-A CI dry run of ae2a45f on a clean clone with an empty home folder and a minimal ``PATH`` passed (``.ci/run``, 528 s, beside A's run; ``r15_evidence/ci_dry_run.txt``): the bench, coverage and mutants items, the metal revisions' patched benches (and their failure on the unpatched RTL), the self-tests, and the placed database against ``flow/place_digest.txt`` (2c871dcf6170b578).
+A CI dry run of ae2a45f on a clean clone with an empty home folder and a minimal ``PATH`` passed (``.ci/run``, 528 s, beside A's run; ``r15_evidence/ci_dry_run.txt``): the bench, coverage and mutants items, the metal revisions' patched benches (and their failure on the unpatched RTL), the self-tests, and the placed database against ``flow/place_digest.txt`` (2c871dcf6170b578). A second dry run, of b1f0e45, the commit that added this record, passed the same way in 582 s; the later commits change only the README and this record.
 
 Open
 ----

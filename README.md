@@ -62,7 +62,7 @@ Open:
 Known points:
 - The locked limits give `cells = 62000`, twice the specification's figure of about 31,000 cells. The size check therefore allows up to 93,000 synthesized cells. The design is held to the specification's figure here, and is 16% above it at the smallest accepted window.
 - The whole sign-off runs without the kit's extra DRC rules (`[decks] extra_rules = false`, as at a release of over 10,000 cells; see "Open" for their runs on the released layouts).
-- The kit's antenna rule, as the tools read it, gives a diode no credit, so the closing rounds put a buffer beside a gate pin that the diodes leave over the ratio (two in the run of runs/r07_closure_signoff.rst; none was needed in the release runs of 1.0 and 1.0.1).
+- The kit's antenna rule, as the tools read it, gives a diode no credit, so the closing rounds put a buffer beside a gate pin that the diodes leave over the ratio (two in the run of runs/r07_closure_signoff.rst; none was needed in the release runs of 1.0 and 1.0.1; one in the first closing round of release 1.2's base, `FLW-0602` in its log, runs/r15_release_1_2.rst).
 - The fabric clock's transfer gate in the crossing is not copied per region (the fabric tree has no branches), and on the layout of runs/r07_closure_signoff.rst three of its leaf nets were routed to more than 2.5 times their span (not measured again on the later layouts).
 - The closing rounds report no rerouted nets, because the nets of the changed cells have no wires left when the script reaches them; the detailed route connects them again, and LVS passes.
 - The overrun check runs at the chip boundary where the filter starts a chip, about 18 cycles before its ring read. At the specified receive rates this is safe. A writer that sent a chip every two cycles could overwrite a chip between its check and its read.
