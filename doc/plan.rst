@@ -509,7 +509,7 @@ Repair
 
 Repair works to a transition of 1 ns on every net, well inside the library's 2.5 ns, because long nets in the column with transitions of 1.5 to 2.6 ns cost up to 1 ns a stage once routed. The shared address, write-data and enable nets of the macros are buffered by design before repair. Each group of macro pins within 250 um, which is the pair of macros that face each other across a channel, gets a buffer of its own in the channel, so that repair buffers only the trunk from the driver to the channel. The SRAM inputs allow 0.595 ns of transition. Each SRAM read-data output whose capture register lies more than 100 um from the pin drives it through an ``sg13g2_buf_4`` placed at the pin (108 of the 768 outputs at ``WINDOW_CHIPS`` = 16). The macro's output allows 64 fF, and a capture net of 200 um reached 66.8 fF once detailed routing had lengthened it past the 20% margin of repair at global route; the buffer carries the wire instead. By the Liberty view the macro's clock-to-output falls by about 0.1 ns from 50 fF to 3 fF, about what the buffer adds, and the read paths kept 0.86 ns or more at global route in the run that introduced the buffers.
 
-Setup is repaired with the late change's margin of 0.26 ns after the tree and again on the global routes. On the global routes, electrical repair works to a transition of 0.75 ns rather than 1 ns, and keeps a fifth of each transition and capacitance limit in hand for the detailed routes, since an SRAM output that met its 64 fF there extracted at 67 fF. The tighter transition is there because single-drive gates left on long wires at 0.8 to 1 ns (a NAND3 on 71 fF in the estimator's slot select, an OAI21 on 52 fF in the bus read decode) cost about 0.7 ns a stage on the paths that a routed base left for the late change and the metal revision, and the closing rounds, which only resize, cannot buffer them. Each repair on the global routes is followed by a full global route, because an incremental route after repair passed on an overflow. A full route stops the stage on any overflow. Hold is repaired at both corners with a margin of 0.03 ns. The delay cells (``sg13g2_dlygate4sd*``) serve hold repair only and are barred from synthesis, electrical repair and setup repair.
+Setup is repaired with the late change's margin of 0.26 ns after the tree and again on the global routes. On the global routes, electrical repair keeps a fifth of each transition and capacitance limit in hand for the detailed routes, since an SRAM output that met its 64 fF there extracted at 67 fF. Each repair on the global routes is followed by a full global route, because an incremental route after repair passed on an overflow. A full route stops the stage on any overflow. Hold is repaired at both corners with a margin of 0.03 ns. The delay cells (``sg13g2_dlygate4sd*``) serve hold repair only and are barred from synthesis, electrical repair and setup repair.
 
 Closing rounds
 ~~~~~~~~~~~~~~

@@ -60,12 +60,7 @@ read_constraints
 report_place_timing $reports/timing_global_route_start.txt
 
 # repair on the global routes, setup with the late change's margin, and electrical limits with a fifth in hand for
-# the detailed routes, since an sram output extracted at 72 fF against its 64 fF after a repair that met it here.
-# Slew is held to 0.75 ns here (0.6 ns with the fifth in hand) rather than the 1 ns of the earlier stages: on the
-# routed base of 61ce436, single-drive gates left on long wires at 0.8 to 1.0 ns (a NAND3 on 71 fF in the estimator's
-# slot select, an OAI21 on 52 fF in the bus read decode) cost 0.7 ns a stage on the paths that the late change and
-# the base's metal revision missed, and the closing rounds, which only resize, cannot buffer them
-set_max_transition 0.75 [current_design]
+# the detailed routes, since an sram output extracted at 72 fF against its 64 fF after a repair that met it here
 repair_design -slew_margin 20 -cap_margin 20
 reroute_changed design
 repair_timing -setup -setup_margin $setup_margin
