@@ -19,6 +19,14 @@ ECO_HOLD_BUFFER_PERCENT ?= 1.0
 ECO_MAX_PASSES ?=
 ECO_MAX_REPAIRS ?=
 ECO_REPAIR_DESIGN ?= 0
+# clock buffers that round 1 resizes in place ("instance master"). The branch buffer below clock_branch_C2_column
+# that feeds the spreader's counter registers (u_spreader/_2532_, _2533_) goes from buf_8 to buf_1, which brings
+# their clock about 0.14 ns later: their paths start in the sequencer on branch C1 west, whose clock arrives about
+# 0.45 ns after theirs, run through the estimator's slot select, where a NAND3 of the only size that the library has
+# drives 71 fF, and missed 8.138 ns by 0.10 ns after two rounds of sizing and load splitting. Timed on the base's
+# hand-off SPEF at 8.138 ns, the resize takes them to +0.038 and +0.107 ns; no other endpoint's setup slack falls
+# below the base's worst of the rest (-0.073 ns, which the rounds repair), and the least hold slack stays +0.030 ns
+ECO_CLOCK_RESIZE_1 ?= clkbuf_3_0_0_clock_branch_C2_column_regs sg13g2_buf_1
 ECO_ANTENNA_PASSES ?= 3
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
   ECO_MAX_PASSES=$(ECO_MAX_PASSES) ECO_MAX_REPAIRS=$(ECO_MAX_REPAIRS) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
