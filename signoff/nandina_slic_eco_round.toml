@@ -24,6 +24,8 @@ sdc = ["constraints/nandina_slic_eco_shift.sdc"]
 [frozen]
 start = "build/flow/results/ihp-sg13g2/nandina_slic/base/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+except = ["clkbuf_3_0_0_clock_branch_C2_column_regs"]
+reason = "round 1 resizes this clock buffer in place (buf_8 to buf_1, ECO_CLOCK_RESIZE_1 in flow/eco.mk), as the plan's section 'Late change' allows, and later rounds keep it; the tree's other cells, their places and every sink are kept"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
