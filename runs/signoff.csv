@@ -14,20 +14,20 @@ nandina_slic,synth_cells,36089
 nandina_slic,timed_endpoints,42688
 nandina_slic,wire_length_um,3.58244e+06
 nandina_slic_eco,bench_slot_cycles,40960
-nandina_slic_eco,cell_area_um2,1.11094e+06
+nandina_slic_eco,cell_area_um2,1.11099e+06
 nandina_slic_eco,core_area_um2,3.51709e+06
 nandina_slic_eco,die_area_um2,3.66506e+06
-nandina_slic_eco,eco_touched_share,0.000988757
+nandina_slic_eco,eco_touched_share,0.00108031
 nandina_slic_eco,excepted_endpoints,804
 nandina_slic_eco,exceptions,12
 nandina_slic_eco,hold_slack_ns,0.031644
 nandina_slic_eco,max_delays_ns,48.138
 nandina_slic_eco,period_ns,8.138
-nandina_slic_eco,power_mw,52.0413
-nandina_slic_eco,setup_slack_ns,-0.102502
+nandina_slic_eco,power_mw,52.0289
+nandina_slic_eco,setup_slack_ns,0.017384
 nandina_slic_eco,synth_cells,36089
 nandina_slic_eco,timed_endpoints,42688
-nandina_slic_eco,wire_length_um,3.58272e+06
+nandina_slic_eco,wire_length_um,3.58307e+06
 nandina_slic_eco_metal1,bench_slot_cycles,40960
 nandina_slic_eco_metal1,cell_area_um2,1.10036e+06
 nandina_slic_eco_metal1,core_area_um2,3.51709e+06
