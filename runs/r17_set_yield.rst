@@ -70,7 +70,7 @@ The miss stands in ``tb/pending`` (``nandina_slic_eco:slack``) with its figure. 
 
     01b4f11  SIGNOFF OPEN nandina_slic_eco (not signed off): 29 passed; open: parasitics, slack; not applicable: levels, faults, record   (--record)
 
-``slack`` failed only ``setup/func/slow_1p08V_125C``: -0.1025 ns from ``u_sequencer/_5399_/Q`` to ``u_spreader/_2533_/D``, 2 of 21,222 endpoints, 0.137 ns in all; ``parasitics`` failed on ``spare_120_low_1`` as in the base, and ``make route-connectivity-eco`` finds its wires in one piece. Every other check passed, ``frozen`` included. Figures: hold +0.032 / +0.057 / +0.116 ns; IR drop 0.384% (4.60 mV); power 52.04 mW (clock 19.33 mW); touched share 0.00099 by the sign-off's count, 110 nets rerouted; lowest density margins Activ 36.15% and Metal2 36.39%. ``make eco-round-checks`` was not run.
+``slack`` failed only ``setup/func/slow_1p08V_125C``: -0.1025 ns from ``u_sequencer/_5399_/Q`` to ``u_spreader/_2533_/D``, 2 of 21,222 endpoints, 0.137 ns in all; ``parasitics`` failed on ``spare_120_low_1`` as in the base, and ``make route-connectivity-eco`` finds its wires in one piece. Every other check passed, ``frozen`` included. Figures: hold +0.032 / +0.057 / +0.116 ns; IR drop 0.384% (4.60 mV); power 52.04 mW (clock 19.33 mW); touched share 0.00099 by the sign-off's count, 110 nets rerouted; lowest density margins Activ 36.15% and Metal2 36.39%. ``make eco-round-checks`` was not run on these rounds. They were run again with one clock buffer resized (section "Late change with one clock buffer resized" below), which this build's late change now is.
 
 Metal revisions
 ---------------
@@ -81,7 +81,57 @@ The base's metal-only ECO used 16 spares and 39 nets, and its routing in a scrat
 
 ``slack`` failed only ``setup/func/slow_1p08V_125C``: -0.0375 ns from ``ahb_hready`` to ``u_ahb_regs/_1076_/D``, 1 of 21,222 endpoints; ``parasitics`` failed on ``spare_120_low_1`` as in the base, whose wires ``make route-connectivity-metal1`` finds in one piece. Every other check passed, ``frozen`` (base layers, pins, outline, clock tree and top metals) included; hold +0.030 ns at the fast corner, IR drop and power as the base's. ``make metal-gate-metal1`` (scan shift and four-state on its final netlist) passes. The late change's metal revision was not built, since it starts from the late change.
 
-Not run on this build: a second clean build to compare sums with, the stricter antenna deck and the kit's extra DRC rules, ``make eco-round-checks``, any ``signoff run --release``.
+Global route at a 0.75 ns transition (tried, reverted)
+------------------------------------------------------
+
+Both paths that the first late change and the base's metal revision missed ran through a single-drive gate on a long wire in the routed base: ``u_estimator/_4819_`` (``nand3_1``, 71 fF, 0.98 ns transition) and ``u_ahb_regs/_0697_`` (``o21ai_1``, 52 fF, 0.81 ns). On the base's hand-off SPEF, 324 cell outputs had a transition over 0.6 ns and 64 over 0.75 ns at the slow corner. 5d2978d set the electrical repair on the global routes to 0.75 ns (0.6 ns with the fifth in hand) instead of the 1 ns of the earlier stages, and the base was built again from the clock-tree database of 61ce436's build; a clean clone of 5d2978d built beside it gave byte-equal synthesis, placement, clock-tree and global-route databases. The repair buffered 502 nets with 666 buffers (61ce436: 279 nets, 363 buffers), both weak nets among them, and setup repair ended with no endpoint under the 0.26 ns margin (61ce436: two). But the routed base had less headroom: the flow's timing after detailed routing read -0.399 ns (11 endpoints; 61ce436: -0.468 ns, 5), closing round 1 ended at -0.071 ns on the chip buffer's read path into the subtractor (``u_chip_buffer/_3115_`` to ``u_subtractor/_1299_``, through two of the new repeaters on wires of 0.25 and 0.34 pF), and after round 2 the base met 119.04 MHz by only +0.032 ns with the fill grounded (61ce436: +0.149 ns), so the late change would have missed by more. The build was stopped in its first ECO step, and d7b69c9 reverted the setting; the base of 61ce436 stays.
+
+Late change with one clock buffer resized
+-----------------------------------------
+
+The first late change's two failing endpoints, ``u_spreader/_2533_`` and ``_2532_``, are captured on branch C2 column about 0.45 ns before their launch register ``u_sequencer/_5399_`` on branch C1 west sees the clock, and the rounds' sizing could not shorten their data path. The plan (section "Late change") lets a round resize clock buffers in place. Each clock buffer between the two registers and branch C2's level buffer was tried at every size of its family on the base's hand-off SPEF at 8.1380 ns, with the rest of the tree unchanged (a temporary script, not committed): ``clkbuf_3_0_0_clock_branch_C2_column_regs``, which feeds the leaves of the spreader's counter registers, from ``sg13g2_buf_8`` to ``sg13g2_buf_1`` took the two endpoints from -0.105 and -0.036 ns to +0.038 and +0.107 ns, with no other endpoint below the base's worst of the rest (-0.073 ns, on the paths that the rounds repair) and the least hold slack unchanged (+0.030 ns). Leaf buffers alone fixed one endpoint each; larger steps higher in the branch broke hold (down to -0.83 ns).
+
+43eb674 sets ``ECO_CLOCK_RESIZE_1`` in ``flow/eco.mk`` to that resize and lists the buffer under ``except`` in the frozen sections of ``signoff/nandina_slic_eco.toml`` and ``signoff/nandina_slic_eco_round.toml``, with the reason. The rounds were run again on the same filled base (``make eco-finish eco-handoff fill-bound-eco``), with the fill grounded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS, slow (func)
+     - hold WNS slow / fast
+     - failing endpoints
+     - added / resized / moved (this round)
+     - share of the base's 54,614 (round, since base; each touched instance once)
+   * - 0, frozen filled base at 8.1380 ns
+     - -0.114 / -0.334 ns
+     - +0.113 / +0.026 ns
+     - 10
+     - none
+     - 0, 0
+   * - 1 (the clock buffer resized)
+     - -0.202 / -2.383 ns
+     - +0.112 / +0.032 ns
+     - 36
+     - 1 / 16 / 9
+     - 0.0005, 0.0005 (0.0003)
+   * - 2 (final)
+     - +0.013 / 0 ns
+     - +0.114 / +0.032 ns
+     - 0
+     - 0 / 21 / 15
+     - 0.0007, 0.0011 (0.0007)
+
+Round 1's repair ended at +0.030 ns by its own estimate, but its extraction read -0.202 ns on 36 sequencer endpoints (``u_sequencer/_5870_`` and its neighbours, -0.024 ns before the round): the round had upsized ``u_sequencer/place12787`` (``buf_8`` to ``buf_16``) and ``place12785`` (``buf_2`` to ``buf_4``) on that path, and the rerouted net between them, about 650 um long, came out 0.18 ns slower. Round 2 repaired them on the extraction. The round estimate thus differs from its extraction by up to 0.23 ns on rerouted long nets, a weakness of the rounds that the second round covered here. The project's clock-tree check finds 1 cell resized and 0 other differences, and the pin table matches the base's. ``make eco-round-checks`` (``equiv`` and ``frozen`` on each round's own database) passes both rounds; ``frozen`` notes that its ``except`` allowed the one clock-tree change.
+
+Its whole sign-off run with ``--record`` in a worktree of 928951e ended (``r17_evidence/signoff_eco_2.txt``)::
+
+    928951e  SIGNOFF OPEN nandina_slic_eco (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record   (--record)
+
+Every check passed but ``parasitics``, which fails on the base's tie net ``spare_120_low_1`` as before and stands with its ``tool:`` row; ``make route-connectivity-eco`` finds its routed wires in one piece (36 segments, vias and patches). ``slack`` passed all 42 items: setup +0.0174 ns at the slow corner at 8.1380 ns, worst path from ``u_chip_buffer/_3117_`` to ``u_subtractor/_1299_`` (``r17_evidence/excerpts/setup_slow_eco_2.txt``), +0.013 ns with the fill grounded (``make fill-bound-eco``); hold +0.032 / +0.057 / +0.117 ns at the fast, typical and slow corners. ``frozen`` passed with its note that ``except`` allowed one clock-tree change. Figures: touched share 0.00108 by the goal's count, 108 nets rerouted; IR drop 0.384% (4.60 mV); power 52.03 mW (clock 19.32 mW); port registers within 0.309 ns of the mean; clock-pin transition 81 ps; lowest density margins Activ 36.15% and Metal2 36.35%. The figures are in ``runs/signoff.csv``. The pending row ``nandina_slic_eco:slack`` was taken out before the run (928951e).
+
+LATE_METAL_PLACEHOLDER
+
+Not run on this build: a second clean build to compare sums with, the stricter antenna deck and the kit's extra DRC rules, any ``signoff run --release``.
 
 CI
 --

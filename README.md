@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again from a clean clone with an empty build folder and 8 threads. The figures below are from that build of 61ce436 (the base and the late change) and its whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change misses 122.88 MHz by 0.103 ns after its two ECO rounds and ends **SIGNOFF OPEN** on `slack` and `parasitics`; the miss stands in `tb/pending` with its figure. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`, and the late change's metal revision was not built (see "Open"). Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
+The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again from a clean clone with an empty build folder and 8 threads. The figures below are from that build of 61ce436 (the base) with the late change's rounds run again at 43eb674, which resizes one clock buffer in round 1, and from their whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone, with the same `tool:` row. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`. LATE_METAL_SUMMARY Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -20,18 +20,18 @@ The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequ
 | size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 36,089 cells at `WINDOW_CHIPS` = 16 (35,694 at RTL freeze, 40,820 at 20) | whole sign-off run, runs/r01_first_synthesis.rst |
 | outline | 3:2 at 54% starting utilization, fixed at RTL freeze | 2344.7 x 1563.1 um, 3,665,063 um2 | whole sign-off run (goal on `die_area_um2`) |
 | setup at 119.04 MHz, slow corner | WNS >= 0 | base +0.158 ns, +0.149 ns with the fill grounded; **missed** in the base's metal revision: -0.0375 ns, -0.060 ns with the fill grounded (see "Open") | whole sign-off runs; `make fill-bound-base`, `fill-bound-metal1` |
-| setup at 122.88 MHz, slow corner | WNS >= 0 | **missed**: late change -0.1025 ns (2 of 21,222 endpoints), -0.116 ns with the fill grounded, on `u_spreader/_2533_/D` (see "Open") | whole sign-off run; `make fill-bound-eco` |
-| hold, every corner | no violation | base +0.030 ns fast, +0.057 ns typical, +0.116 ns slow; with the fill grounded +0.026 ns fast, +0.113 ns slow | whole sign-off run; `make fill-bound-base` |
+| setup at 122.88 MHz, slow corner | WNS >= 0 | late change +0.0174 ns, +0.013 ns with the fill grounded (one clock buffer resized in round 1, see "Late change") LATE_METAL_SETUP | whole sign-off run at 928951e; `make fill-bound-eco` |
+| hold, every corner | no violation | base +0.030 ns fast, +0.057 ns typical, +0.116 ns slow; with the fill grounded +0.026 ns fast, +0.113 ns slow; late change +0.032 / +0.057 / +0.117 ns | whole sign-off runs; `make fill-bound-base` |
 | clock | port registers within 0.5 ns of the mean, pin slew 150 ps | base 0.309 ns in `func` and `shift` (against 0.5 and 1.2 ns); pin slew 81 ps | whole sign-off run |
 | slew, capacitance, fanout | Liberty and SDC limits | clean in the base | whole sign-off run |
-| static IR drop | within 3% per rail | base 0.372% (4.46 mV) | whole sign-off run |
-| power on the workload | reported | base 50.4 mW at 119.04 MHz (clock 18.8 mW) | whole sign-off run |
+| static IR drop | within 3% per rail | base 0.372% (4.46 mV), late change 0.384% (4.60 mV) | whole sign-off runs |
+| power on the workload | reported | base 50.4 mW at 119.04 MHz (clock 18.8 mW), late change 52.0 mW at 122.88 MHz (clock 19.3 mW) | whole sign-off runs |
 | DRC, LVS, routing | clean | clean in the base (main rules and density rules) | whole sign-off run |
-| parasitics | every loaded net extracted | open in the base, the late change and the base's metal revision: the tie net `spare_120_low_1` of a spare cluster read as two networks by the sign-off's extraction, while its wires are one piece (`tool:` row in `tb/pending`) | whole sign-off run; see "Open" |
+| parasitics | every loaded net extracted | open in the base, the late change and the base's metal revision LATE_METAL_PARA: the tie net `spare_120_low_1` of a spare cluster read as two networks by the sign-off's extraction, while its wires are one piece (`tool:` row in `tb/pending`) | whole sign-off runs; see "Open" |
 | density | the kit's density rules | every global and window rule met in the base; lowest margins Activ 36.15% and Metal2 36.56% against 35% | whole sign-off run (the `drc` item) |
 | antenna | clean | clean in the base | whole sign-off run |
 | scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlists of the base and its metal revision (10,039 scan flops on 8 chains; spare flops on no chain, their ties checked) | `make scan-shift`, `four-state`, `metal-gate-metal1` |
-| 122.88 MHz by ECO | at most 3% of instances touched | 1 instance added, 32 resized, 21 moved in two rounds (share 0.00099 by the goal's count, 110 nets rerouted), and the clock missed | whole sign-off run; see "Late change" |
+| 122.88 MHz by ECO | at most 3% of instances touched | 1 instance added, 35 resized (one of them the clock buffer), 23 moved in two rounds (share 0.00108 by the goal's count, 108 nets rerouted); `equiv` and `frozen` pass on each round's database | whole sign-off run at 928951e, `make eco-round-checks`; see "Late change" |
 | spare cells, metal-only change | a later fix in metal and vias alone (release 1.2) | 2,760 spare cells in 134 clusters and 8 bus clusters; `make check-spares` clean on the final base (every logic cell, the clock root included, within 96.3 um of a cluster's middle; 5.87% of the cells, 3.31% of the cell area); the base's metal revision adds `VERSION` on 16 spares and 39 nets, every layer below Metal1 unchanged and nine masks changed (`make layer-compare-metal1`), and misses setup by 0.037 ns; the late change's was not built (see "Open") | runs/r17_set_yield.rst |
 
 ## Status
@@ -46,7 +46,8 @@ Closed:
 - constraints for `func` and `shift`; the flow from synthesis to GDS with scan chains, the designed floorplan and grid, a balanced clock tree with clock gates copied per branch region, buffers at the SRAM read outputs, wire estimates fitted to the kit's extraction, repair on the global routes, detailed routing with no overflow or router violation, and closing rounds judged on per-corner extraction with antenna buffers where diodes do not serve;
 - the repair of three sequencer faults after release 1.2 (stale configuration and tap sets, and the overrun check at the ring read), each with a test that fails on release 1.2's RTL, and of one more after release 1.3 (a set for neither the oldest slot held nor its successor gives its place to the set that the start rule needs), with a test over every slot number of a set in transfer at a core reset that fails on release 1.3's RTL;
 - the base revision at 119.04 MHz, built again from a clean checkout with an empty build folder after the last repair, with every check of its whole sign-off run passed but `parasitics` (see "Open");
-- in release 1.3: the late-change revision at 122.88 MHz by ECO rounds on the frozen base, spare cells in both revisions, and a metal revision of each that adds the read-only `VERSION` register on the spares in metal and vias alone (runs/r16_sequencer_repair.rst); for the RTL after the last repair these are open (see "Open");
+- the late-change revision at 122.88 MHz by two ECO rounds on that base, one of which resizes a clock buffer, with every check of its whole sign-off run passed but `parasitics` (see "Late change" and "Open");
+- in release 1.3: spare cells in both revisions and a metal revision of each that adds the read-only `VERSION` register on the spares in metal and vias alone (runs/r16_sequencer_repair.rst); for the RTL after the last repair the metal revisions are open (see "Open");
 - scan shift simulation through all eight chains and the four-state reset simulation, each seen to fail once on a bad input;
 - hand-off views of all four layouts (GDS with its fill, abstract LEF with the keep-out open, Liberty per corner, netlist, SPEF per corner by the sign-off's extraction and with the fill grounded, SDC, pin table), the small ones committed in `handoff/`, `handoff/eco/`, `handoff/metal1/` and `handoff/eco_metal1/` and held to a fresh build by each sign-off; the pin tables match row for row;
 - the block's own fill: metal fill on Metal1 to TopMetal2 in the database by a fill stage after the last closing round and after each ECO round, Activ fill in the GDS, none in the keep-out or over the SRAMs' layers, fill kept clear of critical nets; both revisions meet the kit's density rules in the whole sign-off, and meet setup and hold with the fill taken as grounded wires as well as by the sign-off's extraction, which does not read fill (`runs/r11_fill.rst`, plan and integration notes, section "Fill");
@@ -54,13 +55,13 @@ Closed:
 - release 1.3 (see "Release 1.3"), after releases 1.2, 1.1, 1.0.1 and 1.0; release 1.4 is not made (see "Work toward release 1.4").
 
 Open:
-- The late change misses 122.88 MHz on the build of 61ce436: -0.103 ns of setup slack at the slow corner by the flow's timing on its hand-off SPEF and -0.116 ns with the fill grounded, on `u_spreader/_2533_/D`. The path runs from the sequencer through the estimator's slot select, where `u_estimator/_4819_`, a NAND3 of the only size the library has, drives 71 fF of wire at 0.98 ns transition, into the spreader. The base closes it at 119.04 MHz with +0.158 ns, under the 0.26 ns that the late change needs; the closing rounds may only resize, and the ECO rounds may only resize and split loads, so neither could touch it (both rounds left the endpoint within 0.005 ns of where it started). A trial round with the rebuffering move stopped on `RSZ-0074` (no tree from the global routes), and one with the electrical repair on `RSZ-3006`. The miss stands in `tb/pending` (`nandina_slic_eco:slack`); the late change's whole sign-off run ends SIGNOFF OPEN on `slack` and `parasitics`, with every other check passed. A fix belongs in the base's repair on the global routes or its closing rounds, and needs the base built again.
-- The base's metal revision of the build of 61ce436 misses 119.04 MHz: -0.0375 ns of setup slack at the slow corner in its whole sign-off run (SIGNOFF OPEN on `slack` and `parasitics`, every other check passed, `frozen` included) and -0.060 ns with the fill grounded, at one endpoint, `u_ahb_regs/_1076_/D`, on the bus read path from `ahb_hready` through the `VERSION` decode on spare cells (release 1.3: +0.047 ns, release 1.2: +0.241 ns). The ECO takes the spares nearest the pins it joins, and in this layout they lie too far from that path; the miss stands in `tb/pending` (`nandina_slic_metal1:slack`). Its routing needed four passes (5, 3, 1 and 0 violations; fb3bad8 allows five, where three had been allowed). The late change's metal revision was not built, since the late change misses its clock; its `tb/pending` row and hand-off views are still release 1.3's.
+- The base's metal revision of the build of 61ce436 misses 119.04 MHz: -0.0375 ns of setup slack at the slow corner in its whole sign-off run (SIGNOFF OPEN on `slack` and `parasitics`, every other check passed, `frozen` included) and -0.060 ns with the fill grounded, at one endpoint, `u_ahb_regs/_1076_/D`, on the bus read path from `ahb_hready` through the `VERSION` decode on spare cells (release 1.3: +0.047 ns, release 1.2: +0.241 ns). By the flow's timing on the base's hand-off SPEF the base keeps +0.332 ns on that path, and the metal change costs it 0.37 ns: about 0.14 ns upstream, because the `VERSION` decode's NAND4 in spare cluster 7 taps the read index net `u_ahb_regs/read_index[3]` about 100 um from its driver and loads it with that wire, and about 0.23 ns at the register, for the inverter and NAND2 that set the bit and the longer wire to them (the plan's section "Timing at the bus registers" allowed 0.10 to 0.14 ns for the OR and nothing for the index load). A fix needs the base changed (a spare cluster nearer the read index drivers, or more margin on the bus read paths) and a base rebuild; the ECO script was not changed. The miss stands in `tb/pending` (`nandina_slic_metal1:slack`). Its routing needed four passes (5, 3, 1 and 0 violations; fb3bad8 allows five, where three had been allowed). LATE_METAL_OPEN
+- The late change's rounds judge their repair on estimates for the nets that they reroute: round 1 ended at +0.030 ns by its own estimate and at -0.202 ns on its extraction, on sequencer paths whose buffers it had upsized and whose 650 um net came out slower once rerouted; round 2 repaired them (runs/r17_set_yield.rst). Two rounds sufficed here, with no margin to spare beyond the rounds' 0.05 ns target (+0.013 ns with the fill grounded).
 - The sign-off's `parasitics` item fails in the base, the late change and the base's metal revision (in release 1.3 it failed in the base, the late change and the late change's metal revision), and is listed in `tb/pending` with a `tool:` reason: the sign-off's extraction reads the tie net `spare_120_low_1` (eight inputs of the spare cluster at (885, 905) um, beside the spine in channel C2) as two resistor networks, while the net's routed wires are one piece and the sign-off's LVS passes. The flow's own extraction of the routed database cuts it the same way; release 1.3 showed the same on another tie net (`spare_bus1_low_0`) of another layout. `make route-connectivity` stands in: it lists the nets that a whole run's extraction leaves in pieces and checks that each one's wires in the final DEF are one piece (wires and vias only; LVS covers the pins). The base therefore ends **SIGNOFF OPEN**, and `signoff run --release`, which allows nothing open, cannot pass for it. `make route-connectivity-base`, `route-connectivity-eco` and `route-connectivity-metal1` pass.
 - The global route's track reserves changed to reach a route without overflow on this netlist: a third on Metal2, a fifth on Metal3, none on Metal4 and Metal5 (release 1.3: a third, a third, a tenth, a tenth). The detailed route of the base ended with no violation, but Metal3 keeps less room for the router than before, and the clock tree of this build is slower at its far leaves (core clock latency up to 3.27 ns at the slow corner against 2.84 ns in release 1.3), with IR drop 0.372% against 0.170% and power 50.4 against 48.7 mW; the causes of the last three were not analysed.
 - One mutant survives beside the filter's known one: `~failed` held at 1 in the engine's `go`. The chip that then enters the filter fails the second overrun check before its read, so no port-level run can tell it apart (verification plan, section "Results").
 - The density margins are small on two layers: Activ 36.15% and Metal2 36.56% against 35% in the base. Activ can only be filled outside the cells (mostly the margin between core and outline), and Metal2 fill is already at the kit's least distances outside the SRAMs; a later change that takes room from either must be checked against them.
-- The build of 61ce436 was made once, on an Intel Xeon (family 6, model 85); no second clean build was compared with it. Kernel and tool builds were the same as for releases 1.2 and 1.3. The sums hold for the installed OpenROAD, Yosys and KLayout; another tool version gives another layout, and the placed-database digest is renewed when the flow changes on purpose.
+- The build of 61ce436 was made once, on an Intel Xeon (family 6, model 85); no second clean build of its routed stages was compared with it. A clean clone of 5d2978d, whose stages before the global route are 61ce436's, rebuilt the synthesis, placement and clock-tree databases with the same SHA-256 on the same machine. Kernel and tool builds were the same as for releases 1.2 and 1.3. The sums hold for the installed OpenROAD, Yosys and KLayout; another tool version gives another layout, and the placed-database digest is renewed when the flow changes on purpose.
 - The checks beyond the release bar (the stricter antenna deck, `make antenna-strict-*`, and the kit's extra DRC rules, `make extra-drc-*`) were not run on the layouts of releases 1.3 and of this build; on release 1.2's four layouts they counted no marker (runs/r15_release_1_2.rst).
 - Each metal revision of release 1.3 changes nine masks (Metal1 to Metal5, Via1 to Via4), because the rerouted nets' old wiring reached Metal5 and the scratch routing takes a changed net's old wiring out rather than adding a branch to it; a revision on fewer masks would need that (runs/r14_metal_eco.rst).
 
