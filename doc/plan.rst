@@ -585,7 +585,7 @@ The sign-off's extraction does not read fill: the same extraction of the base wi
 Late change
 -----------
 
-Once the base signs off at 119.04 MHz, the logic, macros, pins, grid and clock-tree topology are frozen. The 122.88 MHz revision is reached by timing ECO rounds on the routed database of the base. A round may resize cells, insert buffers and make legal moves. Clock buffers may be resized but not added, removed or moved to another net.
+Once the base signs off at 119.04 MHz, the logic, macros, pins, grid and clock-tree topology are frozen. The 122.88 MHz revision is reached by timing ECO rounds on the routed database of the base. A round may resize cells, insert buffers and make legal moves. Clock buffers may be resized but not added, removed or moved to another net. A resize is listed by round in ``flow/eco.mk`` (``ECO_CLOCK_RESIZE_N``) and, with its reason, under ``except`` in the frozen sections of the late change's sign-off configurations; the current late change resizes one branch buffer in round 1.
 
 Each round is a script that runs on the routed database and is proved equivalent to the frozen netlist, and its WNS, TNS and touched-instance count are recorded in runs/. All rounds together may touch at most 3% of the frozen netlist's instances, about 1,000 at 33,000 cells. The final round signs off at 122.88 MHz under the same limits as the base.
 

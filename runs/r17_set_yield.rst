@@ -1,7 +1,7 @@
 Sets that give way to the oldest slot, and release 1.4
 ======================================================
 
-A case worked at the ports found that release 1.3's repair of a configuration set in transfer at a core reset (review row L6) held for every slot number of that set but 2. The fault was repaired in the RTL after RTL freeze (review row L9), with a test in the project's testbench that fails on the RTL of release 1.3 (cef6b41) and passes on the repaired RTL. The RTL change needs a new layout, so all four configurations were built again from a clean checkout and signed off. The repository keeps no tag; this record names the commits.
+A case worked at the ports found that release 1.3's repair of a configuration set in transfer at a core reset (review row L6) held for every slot number of that set but 2. The fault was repaired in the RTL after RTL freeze (review row L9), with a test in the project's testbench that fails on the RTL of release 1.3 (cef6b41) and passes on the repaired RTL. The RTL change needs a new layout, so all four configurations were built again, the base from a clean checkout, and each was run through the whole sign-off; the late change needed a second pass of its rounds with one clock buffer resized (section "Late change with one clock buffer resized"). The repository keeps no tag; this record names the commits.
 
 Fault and repair
 ----------------
@@ -129,7 +129,14 @@ Its whole sign-off run with ``--record`` in a worktree of 928951e ended (``r17_e
 
 Every check passed but ``parasitics``, which fails on the base's tie net ``spare_120_low_1`` as before and stands with its ``tool:`` row; ``make route-connectivity-eco`` finds its routed wires in one piece (36 segments, vias and patches). ``slack`` passed all 42 items: setup +0.0174 ns at the slow corner at 8.1380 ns, worst path from ``u_chip_buffer/_3117_`` to ``u_subtractor/_1299_`` (``r17_evidence/excerpts/setup_slow_eco_2.txt``), +0.013 ns with the fill grounded (``make fill-bound-eco``); hold +0.032 / +0.057 / +0.117 ns at the fast, typical and slow corners. ``frozen`` passed with its note that ``except`` allowed one clock-tree change. Figures: touched share 0.00108 by the goal's count, 108 nets rerouted; IR drop 0.384% (4.60 mV); power 52.03 mW (clock 19.32 mW); port registers within 0.309 ns of the mean; clock-pin transition 81 ps; lowest density margins Activ 36.15% and Metal2 36.35%. The figures are in ``runs/signoff.csv``. The pending row ``nandina_slic_eco:slack`` was taken out before the run (928951e).
 
-LATE_METAL_PLACEHOLDER
+Late change's metal revision
+----------------------------
+
+The late change's metal-only ECO (``make metal-design-eco metal-synth-eco``, then ``make eco_metal1 handoff-eco_metal1 fill-bound-eco_metal1``) starts from the late change above. It used 8 spares and 24 nets; its routing in a scratch session took four passes (3, 3, 1 and 0 violations, 30 nets routed in the last), with held nets of the bus registers and one of the sequencer routed again. The frozen-layer check and the layer comparison pass: every layer below Metal1 is unchanged and nine masks change (Metal1 to Metal5, Via1 to Via4). With the fill grounded it has +0.013 ns of setup slack at 8.1380 ns and +0.032 ns of hold slack at the fast corner (``make fill-bound-eco_metal1``). Its hand-off Liberty and SDC are committed (122f072), and its whole sign-off run with ``--record`` in a worktree of 122f072 ended (``r17_evidence/signoff_eco_metal1.txt``)::
+
+    ECO_METAL1_VERDICT
+
+``parasitics`` failed on ``spare_120_low_1`` as in the late change, with its ``tool:`` row; every other check passed, ``slack`` and ``frozen`` included. Setup +0.0174 ns at the slow corner, the late change's worst path; the worst bus path (``ahb_hready`` to ``u_ahb_regs/_1076_/D``, bit 8, which this revision does not set) keeps +0.167 ns against +0.332 ns in the base by the flow's timing on the base's hand-off SPEF, since the ``VERSION`` decode loads the read index as in the base's revision; hold +0.032 ns at the fast corner. ``make metal-gate-eco_metal1`` (scan shift and four-state on its final netlist) passes.
 
 Not run on this build: a second clean build to compare sums with, the stricter antenna deck and the kit's extra DRC rules, any ``signoff run --release``.
 
@@ -137,3 +144,5 @@ CI
 --
 
 A CI dry run of 8b670cb (``.ci/run`` on a clean clone with an empty HOME and ``PATH=/usr/local/bin:/usr/bin:/bin``, beside the late change's sign-off run and the metal ECO) passed in 1,410 s; its placed database matched ``flow/place_digest.txt`` (5f647359634b45c8) and the early sign-off run on it passed (``r17_evidence/ci_dry_run.txt``).
+
+A CI dry run of 43eb674 (the late change's settings in place) passed in 1,420 s beside the late change's sign-off run and the metal ECO (``r17_evidence/ci_dry_run_2.txt``), and one of 122f072 passed in 1,109 s beside the late change's metal revision's sign-off run (``r17_evidence/ci_dry_run_3.txt``); both placed databases matched ``flow/place_digest.txt`` (5f647359634b45c8). The commits after 122f072 change only the README, the plan's section "Late change" (one sentence), this record and other files under ``runs/``, none of which CI reads.

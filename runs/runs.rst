@@ -416,3 +416,33 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% derate and the specif
      - 0
      - 0
      - not measured
+   * - :doc:`r17_set_yield`, base's metal revision (``VERSION`` on spares)
+     - 9079e01
+     - 16
+     - metal-only ECO, GDS, whole sign-off, SIGNOFF OPEN (``slack``, ``parasitics``)
+     - -0.0375; -0.060 with the fill grounded (``u_ahb_regs/_1076_/D``)
+     - -0.037
+     - +0.030
+     - 0
+     - 0
+     - 1,110,678
+   * - :doc:`r17_set_yield`, base with repair on the global routes to a 0.75 ns transition (tried, reverted in d7b69c9)
+     - 5d2978d
+     - 16
+     - two closing rounds and the fill bound; stopped in its first ECO step
+     - -0.399 after detailed routing (11 endpoints), -0.071 after closing round 1, +0.032 with the fill grounded after round 2
+     - -1.43 after detailed routing
+     - +0.033 with the fill grounded
+     - 0
+     - 0
+     - not measured
+   * - :doc:`r17_set_yield`, late change at 8.1380 ns, one clock buffer resized in round 1
+     - 43eb674 (sign-off at 928951e)
+     - 16
+     - two ECO rounds, GDS, hand-off, whole sign-off, SIGNOFF OPEN (``parasitics``, ``tool:`` row)
+     - +0.0174; +0.013 with the fill grounded
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,110,988

@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again from a clean clone with an empty build folder and 8 threads. The figures below are from that build of 61ce436 (the base) with the late change's rounds run again at 43eb674, which resizes one clock buffer in round 1, and from their whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone, with the same `tool:` row. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`. LATE_METAL_SUMMARY Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
+The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again from a clean clone with an empty build folder and 8 threads. The figures below are from that build of 61ce436 (the base) with the late change's rounds run again at 43eb674, which resizes one clock buffer in round 1, and from their whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone, with the same `tool:` row. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`. The late change's metal revision meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone (see "Open"). Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -20,19 +20,19 @@ The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequ
 | size | about 31,000 cells, `WINDOW_CHIPS` 16 to 24 | 36,089 cells at `WINDOW_CHIPS` = 16 (35,694 at RTL freeze, 40,820 at 20) | whole sign-off run, runs/r01_first_synthesis.rst |
 | outline | 3:2 at 54% starting utilization, fixed at RTL freeze | 2344.7 x 1563.1 um, 3,665,063 um2 | whole sign-off run (goal on `die_area_um2`) |
 | setup at 119.04 MHz, slow corner | WNS >= 0 | base +0.158 ns, +0.149 ns with the fill grounded; **missed** in the base's metal revision: -0.0375 ns, -0.060 ns with the fill grounded (see "Open") | whole sign-off runs; `make fill-bound-base`, `fill-bound-metal1` |
-| setup at 122.88 MHz, slow corner | WNS >= 0 | late change +0.0174 ns, +0.013 ns with the fill grounded (one clock buffer resized in round 1, see "Late change") LATE_METAL_SETUP | whole sign-off run at 928951e; `make fill-bound-eco` |
+| setup at 122.88 MHz, slow corner | WNS >= 0 | late change +0.0174 ns, +0.013 ns with the fill grounded (one clock buffer resized in round 1, see "Late change"); the late change's metal revision +0.0174 ns, +0.013 ns with the fill grounded | whole sign-off runs at 928951e and 122f072; `make fill-bound-eco`, `fill-bound-eco_metal1` |
 | hold, every corner | no violation | base +0.030 ns fast, +0.057 ns typical, +0.116 ns slow; with the fill grounded +0.026 ns fast, +0.113 ns slow; late change +0.032 / +0.057 / +0.117 ns | whole sign-off runs; `make fill-bound-base` |
-| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | base 0.309 ns in `func` and `shift` (against 0.5 and 1.2 ns); pin slew 81 ps | whole sign-off run |
-| slew, capacitance, fanout | Liberty and SDC limits | clean in the base | whole sign-off run |
+| clock | port registers within 0.5 ns of the mean, pin slew 150 ps | base and late change 0.309 ns in `func` and `shift` (against 0.5 and 1.2 ns); pin slew 81 ps | whole sign-off runs |
+| slew, capacitance, fanout | Liberty and SDC limits | clean in the base and the late change | whole sign-off runs |
 | static IR drop | within 3% per rail | base 0.372% (4.46 mV), late change 0.384% (4.60 mV) | whole sign-off runs |
 | power on the workload | reported | base 50.4 mW at 119.04 MHz (clock 18.8 mW), late change 52.0 mW at 122.88 MHz (clock 19.3 mW) | whole sign-off runs |
-| DRC, LVS, routing | clean | clean in the base (main rules and density rules) | whole sign-off run |
-| parasitics | every loaded net extracted | open in the base, the late change and the base's metal revision LATE_METAL_PARA: the tie net `spare_120_low_1` of a spare cluster read as two networks by the sign-off's extraction, while its wires are one piece (`tool:` row in `tb/pending`) | whole sign-off runs; see "Open" |
-| density | the kit's density rules | every global and window rule met in the base; lowest margins Activ 36.15% and Metal2 36.56% against 35% | whole sign-off run (the `drc` item) |
-| antenna | clean | clean in the base | whole sign-off run |
-| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlists of the base and its metal revision (10,039 scan flops on 8 chains; spare flops on no chain, their ties checked) | `make scan-shift`, `four-state`, `metal-gate-metal1` |
+| DRC, LVS, routing | clean | clean in the base and the late change (main rules and density rules) | whole sign-off runs |
+| parasitics | every loaded net extracted | open in all four layouts of this build: the tie net `spare_120_low_1` of a spare cluster read as two networks by the sign-off's extraction, while its wires are one piece (`tool:` row in `tb/pending`) | whole sign-off runs; see "Open" |
+| density | the kit's density rules | every global and window rule met in the base and the late change; lowest margins Activ 36.15% and Metal2 36.56% (late change 36.35%) against 35% | whole sign-off run (the `drc` item) |
+| antenna | clean | clean in the base and the late change | whole sign-off runs |
+| scan shift, four-state reset | every chain shifts, no control output unknown | both pass on the final netlists of the base and of both metal revisions (10,039 scan flops on 8 chains; spare flops on no chain, their ties checked) | `make scan-shift`, `four-state`, `metal-gate-metal1`, `metal-gate-eco_metal1` |
 | 122.88 MHz by ECO | at most 3% of instances touched | 1 instance added, 35 resized (one of them the clock buffer), 23 moved in two rounds (share 0.00108 by the goal's count, 108 nets rerouted); `equiv` and `frozen` pass on each round's database | whole sign-off run at 928951e, `make eco-round-checks`; see "Late change" |
-| spare cells, metal-only change | a later fix in metal and vias alone (release 1.2) | 2,760 spare cells in 134 clusters and 8 bus clusters; `make check-spares` clean on the final base (every logic cell, the clock root included, within 96.3 um of a cluster's middle; 5.87% of the cells, 3.31% of the cell area); the base's metal revision adds `VERSION` on 16 spares and 39 nets, every layer below Metal1 unchanged and nine masks changed (`make layer-compare-metal1`), and misses setup by 0.037 ns; the late change's was not built (see "Open") | runs/r17_set_yield.rst |
+| spare cells, metal-only change | a later fix in metal and vias alone (release 1.2) | 2,760 spare cells in 134 clusters and 8 bus clusters; `make check-spares` clean on the final base (every logic cell, the clock root included, within 96.3 um of a cluster's middle; 5.87% of the cells, 3.31% of the cell area); the base's metal revision adds `VERSION` on 16 spares and 39 nets, every layer below Metal1 unchanged and nine masks changed (`make layer-compare-metal1`), and misses setup by 0.037 ns; the late change's adds `VERSION` on 8 spares and 24 nets, nine masks changed (`make layer-compare-eco_metal1`), and meets 122.88 MHz | runs/r17_set_yield.rst |
 
 ## Status
 
@@ -55,9 +55,9 @@ Closed:
 - release 1.3 (see "Release 1.3"), after releases 1.2, 1.1, 1.0.1 and 1.0; release 1.4 is not made (see "Work toward release 1.4").
 
 Open:
-- The base's metal revision of the build of 61ce436 misses 119.04 MHz: -0.0375 ns of setup slack at the slow corner in its whole sign-off run (SIGNOFF OPEN on `slack` and `parasitics`, every other check passed, `frozen` included) and -0.060 ns with the fill grounded, at one endpoint, `u_ahb_regs/_1076_/D`, on the bus read path from `ahb_hready` through the `VERSION` decode on spare cells (release 1.3: +0.047 ns, release 1.2: +0.241 ns). By the flow's timing on the base's hand-off SPEF the base keeps +0.332 ns on that path, and the metal change costs it 0.37 ns: about 0.14 ns upstream, because the `VERSION` decode's NAND4 in spare cluster 7 taps the read index net `u_ahb_regs/read_index[3]` about 100 um from its driver and loads it with that wire, and about 0.23 ns at the register, for the inverter and NAND2 that set the bit and the longer wire to them (the plan's section "Timing at the bus registers" allowed 0.10 to 0.14 ns for the OR and nothing for the index load). A fix needs the base changed (a spare cluster nearer the read index drivers, or more margin on the bus read paths) and a base rebuild; the ECO script was not changed. The miss stands in `tb/pending` (`nandina_slic_metal1:slack`). Its routing needed four passes (5, 3, 1 and 0 violations; fb3bad8 allows five, where three had been allowed). LATE_METAL_OPEN
+- The base's metal revision of the build of 61ce436 misses 119.04 MHz: -0.0375 ns of setup slack at the slow corner in its whole sign-off run (SIGNOFF OPEN on `slack` and `parasitics`, every other check passed, `frozen` included) and -0.060 ns with the fill grounded, at one endpoint, `u_ahb_regs/_1076_/D`, on the bus read path from `ahb_hready` through the `VERSION` decode on spare cells (release 1.3: +0.047 ns, release 1.2: +0.241 ns). By the flow's timing on the base's hand-off SPEF the base keeps +0.332 ns on that path, and the metal change costs it 0.37 ns: about 0.14 ns upstream, because the `VERSION` decode's NAND4 in spare cluster 7 taps the read index net `u_ahb_regs/read_index[3]` about 100 um from its driver and loads it with that wire, and about 0.23 ns at the register, for the inverter and NAND2 that set the bit and the longer wire to them (the plan's section "Timing at the bus registers" allowed 0.10 to 0.14 ns for the OR and nothing for the index load). A fix needs the base changed (a spare cluster nearer the read index drivers, or more margin on the bus read paths) and a base rebuild; the ECO script was not changed. The miss stands in `tb/pending` (`nandina_slic_metal1:slack`). Its routing needed four passes (5, 3, 1 and 0 violations; fb3bad8 allows five, where three had been allowed).
 - The late change's rounds judge their repair on estimates for the nets that they reroute: round 1 ended at +0.030 ns by its own estimate and at -0.202 ns on its extraction, on sequencer paths whose buffers it had upsized and whose 650 um net came out slower once rerouted; round 2 repaired them (runs/r17_set_yield.rst). Two rounds sufficed here, with no margin to spare beyond the rounds' 0.05 ns target (+0.013 ns with the fill grounded).
-- The sign-off's `parasitics` item fails in the base, the late change and the base's metal revision (in release 1.3 it failed in the base, the late change and the late change's metal revision), and is listed in `tb/pending` with a `tool:` reason: the sign-off's extraction reads the tie net `spare_120_low_1` (eight inputs of the spare cluster at (885, 905) um, beside the spine in channel C2) as two resistor networks, while the net's routed wires are one piece and the sign-off's LVS passes. The flow's own extraction of the routed database cuts it the same way; release 1.3 showed the same on another tie net (`spare_bus1_low_0`) of another layout. `make route-connectivity` stands in: it lists the nets that a whole run's extraction leaves in pieces and checks that each one's wires in the final DEF are one piece (wires and vias only; LVS covers the pins). The base therefore ends **SIGNOFF OPEN**, and `signoff run --release`, which allows nothing open, cannot pass for it. `make route-connectivity-base`, `route-connectivity-eco` and `route-connectivity-metal1` pass.
+- The sign-off's `parasitics` item fails in all four layouts of this build (in release 1.3 it failed in the base, the late change and the late change's metal revision), and is listed in `tb/pending` with a `tool:` reason: the sign-off's extraction reads the tie net `spare_120_low_1` (eight inputs of the spare cluster at (885, 905) um, beside the spine in channel C2) as two resistor networks, while the net's routed wires are one piece and the sign-off's LVS passes. The flow's own extraction of the routed database cuts it the same way; release 1.3 showed the same on another tie net (`spare_bus1_low_0`) of another layout. `make route-connectivity` stands in: it lists the nets that a whole run's extraction leaves in pieces and checks that each one's wires in the final DEF are one piece (wires and vias only; LVS covers the pins). The base therefore ends **SIGNOFF OPEN**, and `signoff run --release`, which allows nothing open, cannot pass for it. `make route-connectivity-base`, `route-connectivity-eco` and `route-connectivity-metal1` pass.
 - The global route's track reserves changed to reach a route without overflow on this netlist: a third on Metal2, a fifth on Metal3, none on Metal4 and Metal5 (release 1.3: a third, a third, a tenth, a tenth). The detailed route of the base ended with no violation, but Metal3 keeps less room for the router than before, and the clock tree of this build is slower at its far leaves (core clock latency up to 3.27 ns at the slow corner against 2.84 ns in release 1.3), with IR drop 0.372% against 0.170% and power 50.4 against 48.7 mW; the causes of the last three were not analysed.
 - One mutant survives beside the filter's known one: `~failed` held at 1 in the engine's `go`. The chip that then enters the filter fails the second overrun check before its read, so no port-level run can tell it apart (verification plan, section "Results").
 - The density margins are small on two layers: Activ 36.15% and Metal2 36.56% against 35% in the base. Activ can only be filled outside the cells (mostly the margin between core and outline), and Metal2 fill is already at the kit's least distances outside the SRAMs; a later change that takes room from either must be checked against them.
@@ -77,13 +77,15 @@ Known points:
 
 ## Work toward release 1.4
 
-Release 1.4 is not made. The RTL and its tests are done; of the four configurations, the base is built and ends SIGNOFF OPEN on the `parasitics` item alone, the late change and the base's metal revision miss their clocks, and the late change's metal revision was not built (see "Open"). The record is `runs/r17_set_yield.rst`.
+Release 1.4 is not made. The RTL and its tests are done; of the four configurations, the base and the late change are built and end SIGNOFF OPEN on the `parasitics` item alone, and the base's metal revision misses its clock (see "Open"). The late change's metal revision is built and ends SIGNOFF OPEN on `parasitics` alone. The record is `runs/r17_set_yield.rst`.
 
 Changed since release 1.3:
 - The RTL changed after RTL freeze, in `rtl/slic_sequencer.sv` only, to repair a fault found by a case worked at the ports (review row L9): release 1.3 kept a queued configuration set, and a tap set in the waiting bank, for any of k, k+1 and k+2, so a set of the old frame's slot 2 that was in transfer at a core reset, or a tap set of slot 1 or 2 sent after it, held a place that the new frame's slot 0 needed, and slot 0 was dropped. With slot k the oldest slot held, a configuration set in the capture register for k or k+1 that finds no place now takes that of a queued set for neither k nor k+1, and a committed tap set for k replaces an unreserved waiting set for another slot in the same cycle; neither acts while slot k is past its limit or five slots are held ("Nandina-SLIC interface", sections "Channel taps" and "AHB-Lite slave"). Both are judged from flops alone, after a first version that read the sample slot event put -0.337 ns on a clock-gate path.
 - Run `ahb` repeats its core-reset frame for every slot number of the set in transfer, with a stale tap set of the same number; it fails for slot numbers 1 and 2 on release 1.3's RTL and passes now. The bench still has twelve runs; run `ahb` takes about 15 s.
 - The global route's track reserves (`flow/setup.tcl`) are a third on Metal2, a fifth on Metal3 and none on Metal4 and Metal5, because the first global route of the new netlist overflowed in channel C2 with release 1.3's reserves, and with Metal5's alone at zero the repair's incremental route stopped on congestion. The metal ECO may take five routing passes instead of three. The placed-database digest is renewed.
 - The base was built again from a clean clone (36,089 cells, +0.158 ns at 119.04 MHz); `make check-spares` is clean on it, where release 1.3's clock root lay 103.2 um from a cluster.
+- The late change's round 1 resizes one clock buffer of branch C2 column (`ECO_CLOCK_RESIZE_1` in `flow/eco.mk`), and the frozen sections of `signoff/nandina_slic_eco.toml` and `signoff/nandina_slic_eco_round.toml` list it under `except` with the reason (43eb674); with it the late change meets 122.88 MHz (see "Late change").
+- Tried and reverted: electrical repair on the global routes to a 0.75 ns transition (5d2978d, reverted in d7b69c9). It buffered the weak gates on the two missed paths, but the routed base kept only +0.032 ns with the fill grounded (runs/r17_set_yield.rst).
 
 Release 1.3's layouts no longer match the RTL. Its ECO rounds, metal ECO and patches are the scripts that this build uses too, so no script is left over; to rebuild release 1.3, check out cef6b41.
 
@@ -151,15 +153,15 @@ f12b6dd71d32572bfe451700dadd412e5758bf45382f1a8504cec6db2590cc47  handoff_metal1
 
 ## Late change
 
-The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the filled routed base of the same build. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`. Each round removes all metal fill, repairs setup to 0.05 ns beyond zero and hold, reroutes, and writes the fill again, kept clear of the critical and rerouted nets. Each is timed on its own extraction with the fill taken as grounded wires, at the sign-off's corners and constraints, and each round's database is run through the sign-off's `equiv` and `frozen` items on its own (`make eco-round-checks`). On the build of 61ce436 (runs/r17_set_yield.rst), with the fill grounded, the rounds did not reach the clock, and their databases were not run through `make eco-round-checks`:
+The 122.88 MHz revision (`signoff/nandina_slic_eco.toml`, `core_clk` at 8.1380 ns, the same uncertainty, derates and port shares) starts from the filled routed base of the same build. The rounds are `flow/eco_round.tcl`, applied in order by `flow/eco.mk`. Each round removes all metal fill, repairs setup to 0.05 ns beyond zero and hold, reroutes, and writes the fill again, kept clear of the critical and rerouted nets. Each is timed on its own extraction with the fill taken as grounded wires, at the sign-off's corners and constraints, and each round's database is run through the sign-off's `equiv` and `frozen` items on its own (`make eco-round-checks`). Round 1 also resizes one clock buffer in place, as the plan allows (`ECO_CLOCK_RESIZE_1` in `flow/eco.mk`): `clkbuf_3_0_0_clock_branch_C2_column_regs`, from `sg13g2_buf_8` to `sg13g2_buf_1`, which brings the clock of the spreader's counter registers (`u_spreader/_2532_`, `_2533_`) about 0.14 ns later. Their paths start in the sequencer on branch C1 west, whose clock arrives about 0.45 ns after theirs, and run through the estimator's slot select, where a NAND3 of the only size the library has drives 71 fF; without the resize the rounds left them at -0.116 ns with the fill grounded, since sizing and load splitting could not shorten them. The sign-off's `frozen` item lists the buffer under `except` with that reason. On the build of 61ce436 (runs/r17_set_yield.rst), with the fill grounded:
 
-| round | setup WNS / TNS, slow (func) | hold WNS slow / fast | failing endpoints | added / resized / moved (this round) | share of the base's 54,614 (round, since base; each touched instance once) |
-| --- | --- | --- | --- | --- | --- |
-| 0, frozen filled base at 8.1380 ns | -0.114 / -0.334 ns | +0.113 / +0.026 ns | 10 | none | 0, 0 |
-| 1 | -0.111 / -0.186 ns | +0.113 / +0.032 ns | 5 | 1 / 24 / 16 | 0.0005, 0.0005 |
-| 2 (final) | -0.116 / -0.164 ns | +0.112 / +0.032 ns | 2 | 0 / 10 / 6 | 0.0002, 0.0006 |
+| round | setup WNS / TNS, slow (func) | hold WNS slow / fast | failing endpoints | added / resized / moved (this round) | share of the base's 54,614 (round, since base; each touched instance once) | equiv and frozen on the round's database |
+| --- | --- | --- | --- | --- | --- | --- |
+| 0, frozen filled base at 8.1380 ns | -0.114 / -0.334 ns | +0.113 / +0.026 ns | 10 | none | 0, 0 | the base itself |
+| 1 (the clock buffer resized) | -0.202 / -2.383 ns | +0.112 / +0.032 ns | 36 | 1 / 16 / 9 | 0.0005, 0.0005 (0.0003) | pass, pass |
+| 2 (final) | +0.013 / 0 ns | +0.114 / +0.032 ns | 0 | 0 / 21 / 15 | 0.0007, 0.0011 (0.0007) | pass, pass |
 
-By the flow's timing on the final database's hand-off SPEF, extracted as the sign-off does, the late change has -0.103 ns of setup slack; the endpoint and its cause are under "Open". Figures from the build of release 1.3 (runs/r16_sequencer_repair.rst), with the fill grounded:
+Round 1's repair met its 0.05 ns target by its own estimate, but on its extraction 36 sequencer endpoints failed, on paths whose buffers it had upsized and whose long net came out slower once rerouted; round 2 repaired them on the extraction. By the sign-off's own extraction the final database has +0.0174 ns of setup slack and +0.032 ns of hold slack at the fast corner (whole run at 928951e). The project's clock-tree check finds 1 cell resized and no other difference, and the pin table of the final DEF matches `handoff/nandina_slic_pins.csv` row for row (`make eco-handoff`). The first rounds on this base, without the resize, are in the same record. Figures from the build of release 1.3 (runs/r16_sequencer_repair.rst), with the fill grounded:
 
 | round | setup WNS / TNS, slow (func) | hold WNS slow / fast | failing endpoints | added / resized / moved / removed (this round) | share of the base's 53,904 (round, since base) | equiv and frozen on the round's database |
 | --- | --- | --- | --- | --- | --- | --- |
