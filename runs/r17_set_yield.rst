@@ -134,9 +134,9 @@ Late change's metal revision
 
 The late change's metal-only ECO (``make metal-design-eco metal-synth-eco``, then ``make eco_metal1 handoff-eco_metal1 fill-bound-eco_metal1``) starts from the late change above. It used 8 spares and 24 nets; its routing in a scratch session took four passes (3, 3, 1 and 0 violations, 30 nets routed in the last), with held nets of the bus registers and one of the sequencer routed again. The frozen-layer check and the layer comparison pass: every layer below Metal1 is unchanged and nine masks change (Metal1 to Metal5, Via1 to Via4). With the fill grounded it has +0.013 ns of setup slack at 8.1380 ns and +0.032 ns of hold slack at the fast corner (``make fill-bound-eco_metal1``). Its hand-off Liberty and SDC are committed (122f072), and its whole sign-off run with ``--record`` in a worktree of 122f072 ended (``r17_evidence/signoff_eco_metal1.txt``)::
 
-    ECO_METAL1_VERDICT
+    122f072  SIGNOFF OPEN nandina_slic_eco_metal1 (not signed off): 30 passed; open: parasitics; not applicable: levels, faults, record   (--record)
 
-``parasitics`` failed on ``spare_120_low_1`` as in the late change, with its ``tool:`` row; every other check passed, ``slack`` and ``frozen`` included. Setup +0.0174 ns at the slow corner, the late change's worst path; the worst bus path (``ahb_hready`` to ``u_ahb_regs/_1076_/D``, bit 8, which this revision does not set) keeps +0.167 ns against +0.332 ns in the base by the flow's timing on the base's hand-off SPEF, since the ``VERSION`` decode loads the read index as in the base's revision; hold +0.032 ns at the fast corner. ``make metal-gate-eco_metal1`` (scan shift and four-state on its final netlist) passes.
+``parasitics`` failed on ``spare_120_low_1`` as in the late change, with its ``tool:`` row; every other check passed, ``slack`` and ``frozen`` included. Setup +0.0174 ns at the slow corner, the late change's worst path; the worst bus path (``ahb_hready`` to ``u_ahb_regs/_1076_/D``, bit 8, which this revision does not set) keeps +0.167 ns against +0.332 ns in the base by the flow's timing on the base's hand-off SPEF, since the ``VERSION`` decode loads the read index as in the base's revision; hold +0.032 ns at the fast corner; IR drop 0.384%, power 52.03 mW; 31 nets rerouted against the late change. ``make route-connectivity-eco_metal1`` finds the tie net's wires in one piece. ``make metal-gate-eco_metal1`` (scan shift and four-state on its final netlist) passes.
 
 Not run on this build: a second clean build to compare sums with, the stricter antenna deck and the kit's extra DRC rules, any ``signoff run --release``.
 

@@ -29,20 +29,20 @@ nandina_slic_eco,synth_cells,36089
 nandina_slic_eco,timed_endpoints,42688
 nandina_slic_eco,wire_length_um,3.58307e+06
 nandina_slic_eco_metal1,bench_slot_cycles,40960
-nandina_slic_eco_metal1,cell_area_um2,1.10036e+06
+nandina_slic_eco_metal1,cell_area_um2,1.11099e+06
 nandina_slic_eco_metal1,core_area_um2,3.51709e+06
 nandina_slic_eco_metal1,die_area_um2,3.66506e+06
 nandina_slic_eco_metal1,eco_touched_share,0
 nandina_slic_eco_metal1,excepted_endpoints,804
 nandina_slic_eco_metal1,exceptions,12
-nandina_slic_eco_metal1,hold_slack_ns,0.030132
+nandina_slic_eco_metal1,hold_slack_ns,0.031644
 nandina_slic_eco_metal1,max_delays_ns,48.138
 nandina_slic_eco_metal1,period_ns,8.138
-nandina_slic_eco_metal1,power_mw,50.214
-nandina_slic_eco_metal1,setup_slack_ns,0.071966
-nandina_slic_eco_metal1,synth_cells,36053
-nandina_slic_eco_metal1,timed_endpoints,42626
-nandina_slic_eco_metal1,wire_length_um,3.44564e+06
+nandina_slic_eco_metal1,power_mw,52.0289
+nandina_slic_eco_metal1,setup_slack_ns,0.017384
+nandina_slic_eco_metal1,synth_cells,36106
+nandina_slic_eco_metal1,timed_endpoints,42688
+nandina_slic_eco_metal1,wire_length_um,3.58406e+06
 nandina_slic_metal1,bench_slot_cycles,40960
 nandina_slic_metal1,cell_area_um2,1.11068e+06
 nandina_slic_metal1,core_area_um2,3.51709e+06

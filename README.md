@@ -57,7 +57,7 @@ Closed:
 Open:
 - The base's metal revision of the build of 61ce436 misses 119.04 MHz: -0.0375 ns of setup slack at the slow corner in its whole sign-off run (SIGNOFF OPEN on `slack` and `parasitics`, every other check passed, `frozen` included) and -0.060 ns with the fill grounded, at one endpoint, `u_ahb_regs/_1076_/D`, on the bus read path from `ahb_hready` through the `VERSION` decode on spare cells (release 1.3: +0.047 ns, release 1.2: +0.241 ns). By the flow's timing on the base's hand-off SPEF the base keeps +0.332 ns on that path, and the metal change costs it 0.37 ns: about 0.14 ns upstream, because the `VERSION` decode's NAND4 in spare cluster 7 taps the read index net `u_ahb_regs/read_index[3]` about 100 um from its driver and loads it with that wire, and about 0.23 ns at the register, for the inverter and NAND2 that set the bit and the longer wire to them (the plan's section "Timing at the bus registers" allowed 0.10 to 0.14 ns for the OR and nothing for the index load). A fix needs the base changed (a spare cluster nearer the read index drivers, or more margin on the bus read paths) and a base rebuild; the ECO script was not changed. The miss stands in `tb/pending` (`nandina_slic_metal1:slack`). Its routing needed four passes (5, 3, 1 and 0 violations; fb3bad8 allows five, where three had been allowed).
 - The late change's rounds judge their repair on estimates for the nets that they reroute: round 1 ended at +0.030 ns by its own estimate and at -0.202 ns on its extraction, on sequencer paths whose buffers it had upsized and whose 650 um net came out slower once rerouted; round 2 repaired them (runs/r17_set_yield.rst). Two rounds sufficed here, with no margin to spare beyond the rounds' 0.05 ns target (+0.013 ns with the fill grounded).
-- The sign-off's `parasitics` item fails in all four layouts of this build (in release 1.3 it failed in the base, the late change and the late change's metal revision), and is listed in `tb/pending` with a `tool:` reason: the sign-off's extraction reads the tie net `spare_120_low_1` (eight inputs of the spare cluster at (885, 905) um, beside the spine in channel C2) as two resistor networks, while the net's routed wires are one piece and the sign-off's LVS passes. The flow's own extraction of the routed database cuts it the same way; release 1.3 showed the same on another tie net (`spare_bus1_low_0`) of another layout. `make route-connectivity` stands in: it lists the nets that a whole run's extraction leaves in pieces and checks that each one's wires in the final DEF are one piece (wires and vias only; LVS covers the pins). The base therefore ends **SIGNOFF OPEN**, and `signoff run --release`, which allows nothing open, cannot pass for it. `make route-connectivity-base`, `route-connectivity-eco` and `route-connectivity-metal1` pass.
+- The sign-off's `parasitics` item fails in all four layouts of this build (in release 1.3 it failed in the base, the late change and the late change's metal revision), and is listed in `tb/pending` with a `tool:` reason: the sign-off's extraction reads the tie net `spare_120_low_1` (eight inputs of the spare cluster at (885, 905) um, beside the spine in channel C2) as two resistor networks, while the net's routed wires are one piece and the sign-off's LVS passes. The flow's own extraction of the routed database cuts it the same way; release 1.3 showed the same on another tie net (`spare_bus1_low_0`) of another layout. `make route-connectivity` stands in: it lists the nets that a whole run's extraction leaves in pieces and checks that each one's wires in the final DEF are one piece (wires and vias only; LVS covers the pins). The base therefore ends **SIGNOFF OPEN**, and `signoff run --release`, which allows nothing open, cannot pass for it. `make route-connectivity-base`, `route-connectivity-eco`, `route-connectivity-metal1` and `route-connectivity-eco_metal1` pass.
 - The global route's track reserves changed to reach a route without overflow on this netlist: a third on Metal2, a fifth on Metal3, none on Metal4 and Metal5 (release 1.3: a third, a third, a tenth, a tenth). The detailed route of the base ended with no violation, but Metal3 keeps less room for the router than before, and the clock tree of this build is slower at its far leaves (core clock latency up to 3.27 ns at the slow corner against 2.84 ns in release 1.3), with IR drop 0.372% against 0.170% and power 50.4 against 48.7 mW; the causes of the last three were not analysed.
 - One mutant survives beside the filter's known one: `~failed` held at 1 in the engine's `go`. The chip that then enters the filter fails the second overrun check before its read, so no port-level run can tell it apart (verification plan, section "Results").
 - The density margins are small on two layers: Activ 36.15% and Metal2 36.56% against 35% in the base. Activ can only be filled outside the cells (mostly the margin between core and outline), and Metal2 fill is already at the kit's least distances outside the SRAMs; a later change that takes room from either must be checked against them.
