@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Targets and results
 
-The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again from a clean clone with an empty build folder and 8 threads. The figures below are from that build of 61ce436 (the base) with the late change's rounds run again at 43eb674, which resizes one clock buffer in round 1, and from their whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone, with the same `tool:` row. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`. The late change's metal revision meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone (see "Open"). Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
+The RTL changed after release 1.3 (commit cef6b41) to repair a fault of the sequencer (see "Work toward release 1.4"), so every configuration was built again: the base from a clean clone with an empty build folder and 8 threads, and the late change and both metal revisions from it in the same build folder, 8 threads. The figures below are from that build of 61ce436 (the base) with the late change's rounds run again at 43eb674, which resizes one clock buffer in round 1, and from their whole sign-off runs, recorded in `runs/r17_set_yield.rst`, unless a row names another run. **Nothing of this build is signed off.** The base ends **SIGNOFF OPEN**, with every check passed but `parasitics`, which is open with a `tool:` row in `tb/pending`. The late change meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone, with the same `tool:` row. The base's metal revision, which adds `VERSION` on spare cells in metal and vias alone, misses 119.04 MHz by 0.0375 ns on the bus read path through the `VERSION` decode and ends **SIGNOFF OPEN** on `slack` and `parasitics`. The late change's metal revision meets 122.88 MHz (+0.0174 ns) and ends **SIGNOFF OPEN** on `parasitics` alone (see "Open"). Release 1.3 stays the last release, with its own sign-off (runs/r16_sequencer_repair.rst); its layouts carry the fault that this RTL repairs.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
